@@ -86,26 +86,27 @@ $(1)/4_pdn.odb: $(1)/pdn.stamp
 
 $(1)/global_place.stamp: $(1)/4_pdn.odb FORCE
 	@$(STAMP) $$@ flow/common.tcl flow/global_place.tcl flow/pins_$(3).tcl flow/stitch_$(3).tcl \
-	  flow/$(2).tcl#placement flow/$(2).tcl#floorplan flow/$(2).tcl#scan constraints/$(2).sdc $(1)/4_pdn.odb
+	  flow/$(2).tcl#placement flow/$(2).tcl#floorplan flow/$(2).tcl#scan flow/$(2).tcl#extraction \
+	  constraints/$(2).sdc $(1)/4_pdn.odb
 $(1)/5_global_place.odb: $(1)/global_place.stamp
 	$$(call run,$(1),global_place,$(2),$(OPENROAD) flow/global_place.tcl)
 
 $(1)/place.stamp: $(1)/5_global_place.odb FORCE
-	@$(STAMP) $$@ flow/common.tcl flow/place.tcl flow/$(2).tcl#placement constraints/$(2).sdc \
+	@$(STAMP) $$@ flow/common.tcl flow/place.tcl flow/$(2).tcl#placement flow/$(2).tcl#extraction constraints/$(2).sdc \
 	  $(1)/5_global_place.odb
 $(1)/6_place.odb: $(1)/place.stamp
 	$$(call run,$(1),place,$(2),$(OPENROAD) flow/place.tcl)
 
 $(1)/cts.stamp: $(1)/6_place.odb $(7) FORCE
 	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/cts.tcl flow/clock_$(3).tcl flow/$(2).tcl#clock \
-	  flow/$(2).tcl#placement constraints/$(2).sdc $(1)/6_place.odb $(7)
+	  flow/$(2).tcl#placement flow/$(2).tcl#extraction constraints/$(2).sdc $(1)/6_place.odb $(7)
 $(1)/7_cts.odb: $(1)/cts.stamp
 	$$(call run,$(1),cts,$(2),$(OPENROAD) flow/cts.tcl)
 
 $(1)/global_route.stamp: $(1)/7_cts.odb $(7) FORCE
 	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/global_route.tcl $(wildcard flow/diodes_$(3).tcl) \
-	  flow/$(2).tcl#routing flow/$(2).tcl#clock flow/$(2).tcl#placement constraints/$(2).sdc \
-	  $(1)/7_cts.odb $(7)
+	  flow/$(2).tcl#routing flow/$(2).tcl#clock flow/$(2).tcl#placement flow/$(2).tcl#extraction \
+	  constraints/$(2).sdc $(1)/7_cts.odb $(7)
 $(1)/8_grt.odb: $(1)/global_route.stamp
 	$$(call run,$(1),global_route,$(2),$(OPENROAD) flow/global_route.tcl)
 
@@ -320,17 +321,76 @@ own-checks:
 # ==========================================================================
 # Both levels to GDS, the sign-off command on each, then the own checks.
 # Only SIGNOFF PASS at both levels with every own check passing counts.
-SIGNOFF_ARGS ?=
-.PHONY: signoff
-signoff: signoff-build $(VIEWS)
+# The tracker's run must come before the top's, whose levels check reads
+# it. With make -j2 the tracker's run overlaps the top's build and the own
+# checks overlap the top's run.
+SIGNOFF_ARGS ?= --record
+SIGNOFF_OUT  := build/signoff
+
+# Level: the verdict line is kept, and a failed run does not stop the others
+define signoff_level
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "[signoff] $(1)"
+	@start=$$(date +%s); \
+	signoff run signoff/$(1).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1 || true; \
+	seconds=$$(( $$(date +%s) - start )); \
+	tail -n 1 $(SIGNOFF_OUT)/$(1).log | tee $(SIGNOFF_OUT)/$(1).verdict; \
+	sed -i "/^signoff_$(1) /d" $(SIGNOFF_OUT)/runtimes.txt 2>/dev/null || true; \
+	printf "%-24s %6d s\n" signoff_$(1) $$seconds >> $(SIGNOFF_OUT)/runtimes.txt
+endef
+
+.PHONY: signoff signoff-trk signoff-top signoff-own
+signoff-trk: $(TRK)/final.gds $(VIEWS) images-trk
+	$(call signoff_level,rls_tracker)
+
+signoff-top: signoff-trk $(TOP)/final.gds images-top images-congestion
+	$(call signoff_level,lovosice)
+
+signoff-own: $(TRK)/final.gds $(TOP)/final.gds $(VIEWS)
+	@mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_OUT)/own-checks.log 2>&1 && status=0 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	tail -n 1 $(SIGNOFF_OUT)/own-checks.log | tee $(SIGNOFF_OUT)/own-checks.verdict; \
+	echo $$status >> $(SIGNOFF_OUT)/own-checks.verdict; \
+	sed -i "/^own_checks /d" $(SIGNOFF_OUT)/runtimes.txt 2>/dev/null || true; \
+	printf "%-24s %6d s\n" own_checks $$seconds >> $(SIGNOFF_OUT)/runtimes.txt
+
+signoff: signoff-top signoff-own
 	@failed=""; \
 	for name in rls_tracker lovosice; do \
-	  mkdir -p build/signoff; \
-	  signoff run signoff/$$name.toml $(SIGNOFF_ARGS) --out build/signoff/$$name \
-	    > build/signoff/$$name.log 2>&1 || true; \
-	  tail -n 1 build/signoff/$$name.log; \
-	  tail -n 1 build/signoff/$$name.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$name"; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.verdict || failed="$$failed $$name"; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	[ "$$(tail -n 1 $(SIGNOFF_OUT)/own-checks.verdict)" = 0 ] || failed="$$failed own-checks"; \
+	cat $(TRK)/reports/runtimes.txt $(TOP)/reports/runtimes.txt $(SIGNOFF_OUT)/runtimes.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "signoff: both levels signed off and every own check passed"
+
+# ==========================================================================
+#  Hand-off
+# ==========================================================================
+# Views of both signed-off levels for the integrator, one folder a level.
+# The tracker's LEF and Liberty are taken from its views, which the top
+# was built and signed off with.
+HANDOFF ?= build/handoff
+.PHONY: handoff handoff-trk handoff-top
+handoff: handoff-trk handoff-top
+
+handoff-trk: $(TRK)/final.odb $(TRK)/final.gds $(VIEWS)
+	rm -rf $(HANDOFF)/rls_tracker
+	$(call run,$(TRK),handoff_netlist,rls_tracker,HANDOFF_DIR=$(HANDOFF)/rls_tracker HANDOFF_VIEW=netlist $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(TRK),handoff_func,rls_tracker,HANDOFF_DIR=$(HANDOFF)/rls_tracker HANDOFF_VIEW=sdc SIGNOFF_MODE=func $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(TRK),handoff_shift,rls_tracker,HANDOFF_DIR=$(HANDOFF)/rls_tracker HANDOFF_VIEW=sdc SIGNOFF_MODE=shift $(OPENROAD) flow/handoff.tcl)
+	scripts/handoff.sh rls_tracker $(TRK) $(HANDOFF)/rls_tracker $(TRK)/views
+
+# Each Liberty view of the top has a session of its own, or the fast view
+# would take the slow corner's clock-to-output times.
+handoff-top: $(TOP)/final.odb $(TOP)/final.gds $(VIEWS)
+	rm -rf $(HANDOFF)/lovosice
+	$(call run,$(TOP),handoff_netlist,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=netlist $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(TOP),handoff_slow,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=liberty CORNER=slow $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(TOP),handoff_typ,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=liberty CORNER=typ $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(TOP),handoff_fast,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=liberty CORNER=fast $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(TOP),handoff_func,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=func $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(TOP),handoff_shift,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=shift $(OPENROAD) flow/handoff.tcl)
+	scripts/handoff.sh lovosice $(TOP) $(HANDOFF)/lovosice

@@ -6,10 +6,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
-  set mode func
+  set mode flow
 }
-set core_period   [dict get {func 7.5  shift 40.0} $mode]
-set fabric_period [dict get {func 20.0 shift 40.0} $mode]
+set core_period   [dict get {flow 7.5  func 7.5  shift 40.0} $mode]
+set fabric_period [dict get {flow 20.0 func 20.0 shift 40.0} $mode]
 
 # --------------------------------------------------------------------------
 #  Clocks
@@ -29,14 +29,23 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Test control
-# Scan shift holds both test controls high. In func mode test_mode is held
-# low, as in operation, which also keeps the reset synchronizer's test
-# bypass out of functional timing; scan_en stays free so that the flow also
-# sees and repairs the shift paths.
+# Sign-off's func mode holds scan_en low, which is what defines functional
+# operation, and test_mode low, which also keeps the reset synchronizer's
+# test bypass out of functional timing. Shift mode holds both high. The
+# flow's own mode (no mode given) leaves scan_en free, so that placement,
+# tree and routing repair also cover the shift paths and their hold.
 if {$mode eq "shift"} {
+  # Scan flops shift from scan_in
   set_case_analysis 1 [get_ports scan_en]
+  # Clock gates open and reset synchronizers bypassed
   set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "func"} {
+  # Scan flops capture functional data
+  set_case_analysis 0 [get_ports scan_en]
+  # Clock gates and reset synchronizers in use
+  set_case_analysis 0 [get_ports test_mode]
 } else {
+  # Test bypasses kept out of repair
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -107,7 +116,7 @@ set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[8]}]
 # hold check.
 set_input_delay {*}$core_outside -max 2.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   # Asynchronous assertion into the reset synchronizer; bounded, no hold.
   set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n]
   # Asynchronous assertion into the reset synchronizer; bounded, no hold.

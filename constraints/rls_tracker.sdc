@@ -6,9 +6,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
-  set mode func
+  set mode flow
 }
-set core_period [dict get {func 7.5 shift 40.0} $mode]
+set core_period [dict get {flow 7.5 func 7.5 shift 40.0} $mode]
 
 # --------------------------------------------------------------------------
 #  core_clk
@@ -24,13 +24,22 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Test control
-# Scan shift holds both test controls high. In func mode test_mode is held
-# low, as in operation, while scan_en stays free so that the flow also sees
-# and repairs the shift paths.
+# Sign-off's func mode holds scan_en low, which is what defines functional
+# operation, and shift mode holds both test controls high. The flow's own
+# mode (no mode given) leaves scan_en free, so that placement, tree and
+# routing repair also cover the shift paths and their hold.
 if {$mode eq "shift"} {
+  # Scan flops shift from scan_in
   set_case_analysis 1 [get_ports scan_en]
+  # Clock gates held open for shift
   set_case_analysis 1 [get_ports test_mode]
+} elseif {$mode eq "func"} {
+  # Scan flops capture functional data
+  set_case_analysis 0 [get_ports scan_en]
+  # Clock gates follow their enables
+  set_case_analysis 0 [get_ports test_mode]
 } else {
+  # Clock gates follow their enables
   set_case_analysis 0 [get_ports test_mode]
 }
 

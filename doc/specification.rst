@@ -456,6 +456,43 @@ spine's core flops to ``scan_out[i]``. Chain 8 holds the 560 ``hclk`` flops.
 No chain ends on a synchronizer's first stage. Shift runs at 25 MHz on both
 clocks in phase, with ``scan_en`` and ``test_mode`` high.
 
+The test controls take the values below in each timing mode. Sign-off holds
+them by case analysis, so each mode times a fixed configuration of the scan
+multiplexers and clock gates.
+
+==========  ===========  =============  ==================  =====================
+Mode        ``scan_en``  ``test_mode``  Clock periods       Timed by
+==========  ===========  =============  ==================  =====================
+func        0            0              7.5 ns and 20 ns    sign-off, flat timing
+shift       1            1              40 ns, both         sign-off, flat timing
+flow        free         0              7.5 ns and 20 ns    repair in the flow
+==========  ===========  =============  ==================  =====================
+
+The flow's own mode leaves ``scan_en`` free, so placement, clock tree, global
+route and ECO repair cover the shift paths and their hold together with the
+functional paths. It times ``scan_en`` against ``hclk`` with the 7.5 ns bound
+of the crossings into the core domain. That bound is a repair aid only. It is
+not met across the hierarchy, because ``scan_en`` crosses the whole top to
+reach the far tracker's flops, and it is not a requirement.
+
+A change of ``scan_en`` between shift and capture is timed in no mode. The
+tester must therefore change ``scan_en`` only while both clocks are stopped,
+or at the shift rate with at least one full shift period (40 ns) between the
+change at the pin and the next rising edge of either clock. It must hold
+``test_mode`` high through shift and capture, and hold ``core_rst_n`` and
+``hresetn`` high while it shifts. Capture runs at the shift rate. At-speed
+capture is not supported.
+
+The following are not checked by sign-off or by the project's own scripts:
+
+* the settling of ``scan_en`` before a capture edge, which the 40 ns rule
+  above covers by a wide margin,
+* capture with ``scan_en`` low and ``test_mode`` high, in which the reset
+  synchronizers' test bypass and the transparent clock gates are active,
+* hold between the two clock domains during capture, when both clocks run in
+  phase and the synchronizers' first stages see real paths from the other
+  domain. Test patterns must mask those first stages.
+
 7. Floorplan
 ============
 

@@ -38,6 +38,38 @@ proc read_physical {} {
   }
 }
 
+# The kit's layer and wire values are set for each loaded corner with that
+# corner's capacitance scale, so that repair before routing sees the same
+# capacitance as the extracted corners of the ECO stage and sign-off.
+proc set_corner_rc {corners} {
+  foreach command {set_layer_rc set_wire_rc} {
+    rename ::$command ::kit_$command
+    proc ::$command {args} [string map [list COMMAND $command CORNERS [list $corners]] {
+      foreach corner CORNERS {
+        set factor [dict get $::rc_scale $corner]
+        set scaled {}
+        set scale_next 0
+        foreach word $args {
+          if {$scale_next} {
+            set word [expr {$word * $factor}]
+          }
+          set scale_next [expr {$word in {-capacitance -h_capacitance -v_capacitance}}]
+          lappend scaled $word
+        }
+        ::kit_COMMAND {*}$scaled -corner $corner
+      }
+    }]
+  }
+  set failed [catch {source $::kit_dir/setRC.tcl} message]
+  foreach command {set_layer_rc set_wire_rc} {
+    rename ::$command {}
+    rename ::kit_$command ::$command
+  }
+  if {$failed} {
+    error "setRC.tcl: $message"
+  }
+}
+
 proc load_stage {odb corners} {
   read_libraries $corners
   read_db $odb

@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/reports.tcl
 load_stage $build/6_place.odb $repair_corners
 set block [ord::get_db_block]
-source $kit_dir/setRC.tcl
+set_corner_rc $repair_corners
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top
 estimate_parasitics -placement

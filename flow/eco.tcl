@@ -15,7 +15,7 @@ read_db $build/9_route.odb
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-source $kit_dir/setRC.tcl
+set_corner_rc $repair_corners
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top
 dict for {layer adjustment} $route_adjustments {

@@ -181,7 +181,9 @@ if {[llength $partial]} {
 #  Constraints
 # --------------------------------------------------------------------------
 # The SDC reads the mode from SIGNOFF_MODE, and its port budgets count from
-# the mean register arrival once the tree is taken as built.
+# the mean register arrival once the tree is taken as built. Its case
+# analysis holds scan_en and test_mode low in func mode and high in shift
+# mode, as sign-off's modes do, so scan_en is a constant in both.
 set ::clock_tree_built 1
 logged_step constraints {
   read_sdc $sdc_file

@@ -1,0 +1,447 @@
+.. ============================================================================
+.. integration.rst  Chip integration of the lovosice block
+.. ============================================================================
+
+===============================
+Lovosice-CE Chip Integration
+===============================
+
+1. Block
+========
+
+``lovosice`` is a hard block on IHP SG13G2 that computes the per-bin
+combining weights of a two-branch SC-FDE equalizer for four carriers. It
+contains four placements of the hardened partition ``rls_tracker``, each with
+five 256x32 SRAMs, around a cross-shaped spine that holds the AHB-Lite
+register file, the clock crossings and the stream logic. The reference stream
+enters on the west edge, the weights leave on the east edge, and AHB-Lite
+sits on the north edge. The core clock (``core_clk``, 133 MHz) enters at the
+southwest corner and the fabric clock (``hclk``, 50 MHz) on the north edge.
+The two clocks are asynchronous. Ports, streams and registers are specified
+in the interface specification and the memory map.
+
+Measured figures in this note name the run that made them. Runs are recorded
+in ``runs/``. Figures that rest on the tracker's timing abstract, or on a
+typical-corner analysis only, are marked as estimates.
+
+The main figures of the block are below.
+
+=====================================  ======================================
+Item                                   Value
+=====================================  ======================================
+Die                                    2,820.96 x 2,411.52 um, aspect 1.170
+Placed cells                           14,091 in the spine (run 13), 48,415
+                                       in each tracker (run 12)
+SRAMs                                  20 RM_IHPSG13_1P_256x32_c2_bm_bist,
+                                       none in the spine
+Supply                                 one domain, VDD and VSS, 1.20 V
+                                       nominal
+Power, sustained workload              125.4 mW (run 13, estimate)
+Clocks                                 ``core_clk`` 7.5 ns, ``hclk`` 20 ns,
+                                       both 40 ns in scan shift
+=====================================  ======================================
+
+2. Hand-off Views
+=================
+
+2.1 Views
+---------
+
+``make handoff`` writes the views of each level into
+``build/handoff/<level>/``, for ``lovosice`` and for ``rls_tracker``, with a
+``manifest.txt`` that lists them. Every view is written from the level's
+final routed database. The chip places ``lovosice``. The views of
+``rls_tracker`` are needed to read the block flat, because the top's
+netlist and parasitics hold the trackers as instances.
+
+The views of one level are listed below.
+
+====================  ============================  ===========================================
+View                  File                          Content
+====================  ============================  ===========================================
+Layout                ``<level>.gds``               routed layout with fill and the layouts of
+                                                    its cells and SRAMs merged in. The top's
+                                                    also contains the four tracker layouts.
+LEF abstract          ``<level>.lef``               outline, pins and supply straps, with every
+                                                    routing layer that the level uses
+                                                    obstructed
+Liberty               ``<level>_<corner>.lib``      timing model of one corner with the
+                                                    propagated clock, so each arc carries the
+                                                    clock tree's latency. Written without input
+                                                    drivers, one corner to a session.
+Netlist               ``<level>.v``                 gate-level netlist without fill cells
+Power-aware netlist   ``<level>_pwr.v``             the same netlist with VDD and VSS connected
+Parasitics            ``<level>_<corner>.spef``     extracted RC of one corner
+Constraints           ``<level>_<mode>.sdc``        clocks, uncertainties, derates and port
+                                                    budgets of one mode
+Manifest              ``manifest.txt``              the files of the level
+====================  ============================  ===========================================
+
+2.2 Corners
+-----------
+
+The three corners are below. The Liberty views and the parasitics are written
+for each of them. Setup and hold were signed off at the slow, typical and
+fast corners.
+
+=======  ==================  ========================  ===================  =================
+Corner   Standard cells      SRAM                      Extraction           Use
+=======  ==================  ========================  ===================  =================
+slow     1.08 V, 125 C       1.08 V, 125 C             capacitance x 1.12   setup, hold
+typ      1.20 V, 25 C        1.20 V, 25 C              nominal              setup, hold, IR
+fast     1.32 V, -40 C       1.32 V, -55 C             capacitance x 0.88   setup, hold
+=======  ==================  ========================  ===================  =================
+
+The kit's fast SRAM view is characterized at -55 C, against -40 C for the
+standard cells, and the fast corner pairs the two as the kit gives them.
+
+2.3 Modes
+---------
+
+Each level has an SDC for each of the two modes below. Both modes apply an
+on-chip variation derate of 0.95 early and 1.05 late on cells and nets, a
+hold uncertainty of 50 ps, and a setup uncertainty of 0.2 ns on ``core_clk``
+and 0.6 ns on ``hclk``.
+
+=======  ===========  =============  ==========================  ==============================
+Mode     ``scan_en``  ``test_mode``  Clocks                      Held by case analysis
+=======  ===========  =============  ==========================  ==============================
+func     0            0              7.5 ns and 20 ns,           ``scan_en``, ``test_mode``
+                                     asynchronous
+shift    1            1              40 ns both, in phase        ``scan_en``, ``test_mode``,
+                                                                 ``core_rst_n`` (1)
+=======  ===========  =============  ==========================  ==============================
+
+Every path between the two clocks passes a two-flop synchronizer or a held
+word that a synchronized request qualifies. The SDC bounds each such path to
+7.5 ns without clock latency and excludes it from hold. When the chip times
+the block flat, it must keep those bounds and must not time the two clocks
+as related.
+
+3. Physical Interface
+=====================
+
+3.1 Outline
+-----------
+
+The die outline is 2,820.96 x 2,411.52 um and was frozen with the RTL. Each
+tracker is 1,320.00 x 1,065.96 um. The trackers stand in a 2x2 array
+(``u_trk0`` southwest R0, ``u_trk1`` northwest MX, ``u_trk2`` northeast R180,
+``u_trk3`` southeast MY) around a vertical arm 150.24 um wide and a
+horizontal arm 241.92 um high. A channel without rows runs along the south
+edge (22.68 um) and carries the clock trunk. The west and east edges keep
+15.36 um and the north edge 15.0 um inside the outline.
+
+3.2 Pins
+--------
+
+Every signal pin lies on the edge given below. The spans are measured along
+the edge from the southwest corner and follow from the floorplan settings.
+The LEF gives each pin's place and layer.
+
+==========  ===========================================  ========================  ===============
+Edge        Ports                                        Span um                   Layers
+==========  ===========================================  ========================  ===============
+West        ``rx_valid``, ``rx_ready``, ``rx_data``      1,088.64 to 1,330.56      Metal3, Metal5
+East        ``wt_valid``, ``wt_ready``, ``wt_data``      1,088.64 to 1,330.56      Metal3, Metal5
+North       ``hclk``, ``hresetn``, ``ahb_*``, ``irq``    1,295.36 to 1,525.60      Metal2, Metal4
+South       ``core_rst_n``, ``scan_en``,                 1,335.36 to 1,485.60      Metal2, Metal4
+            ``test_mode``, ``scan_in``, ``scan_out``
+South       ``core_clk``                                 7.0 to 9.0                Metal2, Metal4
+==========  ===========================================  ========================  ===============
+
+The stream pins lie at the ends of the horizontal arm, and the north and
+south pins at the ends of the vertical arm. The sign-off assumed an ``sg13g2_buf_4`` driving every input
+and a load of 10 fF on every output. The chip times its ports with its own
+drivers and loads.
+
+3.3 Layers
+----------
+
+The block uses every layer from Metal1 to TopMetal2, as listed below, and
+its LEF obstructs all of them over the outline. No layer is left to the chip
+there, so chip signals and supplies must not be routed across the block. The
+chip connects to the block only at its pins and its TopMetal2 straps.
+
+==========  =========================================  =========================================
+Layer       Spine                                      Trackers
+==========  =========================================  =========================================
+Metal1      cell rails                                 cell rails
+Metal2      signals                                    signals, north-edge pins
+Metal3      signals                                    signals, east-edge pins
+Metal4      signals                                    signals, SRAM supply pins
+Metal5      signals                                    signals, supply straps (1.2 um every
+                                                       52.92 um, 2.0 um every 20.0 um over SRAMs)
+TopMetal1   signals, supply straps (2.0 um every       signals, supply pins (4.0 um every
+            25.2 um)                                   75.6 um)
+TopMetal2   signals, supply straps (4.0 um every       --
+            40.0 um)
+==========  =========================================  =========================================
+
+3.4 TopMetal2 spacing
+---------------------
+
+The kit's rule TM2.bR requires 5 um between two TopMetal2 lines where one of
+them is wider than 5 um and they run side by side for more than 50 um. Every
+TopMetal2 line of the block is at most 4.0 um wide, so the rule does not
+apply inside it, and the block's own check found no violation (run 13). The
+rule does apply between a chip line wider than 5 um and a block line beside
+it. A wide chip strap that runs along the north or south edge, parallel to
+the block's outermost straps, must therefore keep 5 um from them over any
+stretch longer than 50 um. The chip's own check must cover that boundary,
+because the block's check does not see chip shapes.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The block has one supply domain, VDD and VSS, with the SRAM array and
+periphery supplies on VDD. Its supply pins are its TopMetal2 straps, which
+run east to west across the whole die in alternating VDD and VSS lines,
+4.0 um wide, with one VDD and one VSS strap every 40.0 um of height and
+16.0 um between neighbours. The straps feed the spine's TopMetal1 straps and
+the trackers' TopMetal1 supply pins. The chip grid must connect every strap.
+The IR figures below take every strap as a feed held at the supply along its
+whole length.
+
+4.2 IR drop
+-----------
+
+The specification's static IR limit is 3% of the supply per rail, from the
+top's TopMetal2 straps to every cell. It is shared out as 2.0% inside a
+tracker and 1.0% at the top, because the drops of the two levels add. The
+chip's drop from its supply to the straps is not counted in it.
+
+The figures below compare the limit with the measured drop of both levels
+added. The added drop was measured at the typical corner with the
+workload's power, estimated high at 57 mW a tracker against the sign-off's
+28 mW, so it is an estimate.
+
+======  ====================  ===============================  ================
+Rail    Limit, tracker + top  Both levels added (runs 12, 13)  Left within 3%
+======  ====================  ===============================  ================
+VDD     2.0% + 1.0%           0.784% (estimate)                2.216%
+VSS     2.0% + 1.0%           0.880% (estimate)                2.120%
+======  ====================  ===============================  ================
+
+Sign-off, which feeds each level at its own supply pins, measured 0.047% in
+the tracker (run 12) and 0.068% at the top (run 13). If the chip counts its
+own grid against the same 3% per rail, its share is at most the last column.
+A chip grid that feeds the straps only at their east and west ends adds a
+drop along each 2,821 um strap that these figures do not include.
+
+5. Clocks and Port Timing
+=========================
+
+5.1 Core clock
+--------------
+
+``core_clk`` enters on the south edge 8 um from the southwest corner. The
+pin drives a wire along the south channel to a buffered trunk that climbs the
+vertical arm, with a buffer every 200 um, to a root buffer at the spine
+centre. The root drives four equal branches to the trackers' clock pins,
+which face the centre, and the spine's own tree. The spine registers are
+balanced to the trackers' mean arrival, and each tracker balances its SRAM
+clock pins with its registers. The chip's clock generator must drive the pin
+as the sign-off assumed (section 3.2) or the insertion delay changes.
+
+The insertion delay from the pin to every flop and SRAM clock pin, and the
+skew, were measured by flat timing of both routed levels (run 13). They are
+given below with the specification's limits of 5.1 ns and 0.7 ns. The trunk,
+root and branch take about 1.0 ns at the slow corner.
+
+=======  ==============================  ========================  ===========
+Corner   Insertion, whole block ns       Inside a tracker ns       Skew ns
+=======  ==============================  ========================  ===========
+slow     3.129 to 3.674                  2.096 to 2.627            0.544
+typ      1.957 to 2.305                  1.286 to 1.622            0.348
+fast     1.384 to 1.631                  0.892 to 1.128            0.248
+=======  ==============================  ========================  ===========
+
+The latest pins are SRAM clock pins. ``hclk`` enters on
+the north edge and clocks the register file, the fabric ends of the
+crossings and ``irq`` (560 flops), with a tree of its own in the north half
+of the vertical arm.
+
+5.2 Port budgets
+----------------
+
+Each port budget is the chip's share of the cycle. It is counted from the
+clock edge as it arrives at the block's register nearest the mean clock
+arrival, not from the clock pin, so the block's insertion delay is not
+charged to the port. The SDC names that register as the reference of each
+delay, and the Liberty view carries the same arrival in its arcs. A chip
+register whose clock arrives earlier or later than that mean gains or loses
+the difference.
+
+The budgets of the func mode are below. Every minimum is 0.0 ns, so hold
+was checked with chip data changing at the reference edge.
+
+==================================================  =========  ========  ===============
+Ports                                               Clock      Dir.      Chip share ns
+==================================================  =========  ========  ===============
+``rx_valid``, ``rx_data``                           core_clk   in        3.8
+``rx_ready``                                        core_clk   out       3.8
+``wt_ready``                                        core_clk   in        3.0
+``wt_valid``, ``wt_data``                           core_clk   out       3.0
+``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,        hclk       in        9.0
+``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``,
+``ahb_hready``
+``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``,   hclk       out       9.0
+``irq``
+``hresetn``                                         hclk       in        3.0
+``core_rst_n``                                      core_clk   in        2.0
+``test_mode``, ``scan_in[7:0]``                     core_clk   in        2.0
+``scan_en``, ``scan_in[8]``                         hclk       in        2.0
+``scan_out[7:0]``                                   core_clk   out       2.0
+``scan_out[8]``                                     hclk       out       2.0
+==================================================  =========  ========  ===============
+
+``core_rst_n`` is asserted asynchronously. Its path to the reset
+synchronizer is bounded to 7.5 ns without clock latency and has no hold
+check. In shift mode the scan and test ports keep the shares above at the
+40 ns period. On the routed top the stream ports left slack at the slow
+corner of 2.11 ns on ``rx_ready`` and 2.46 ns on ``wt_data``, and the hold
+of ``wt_ready`` left 0.23 ns at fast and 0.75 ns at slow (run 13).
+
+6. Resets
+=========
+
+Each reset clears its own clock domain. Each domain sees the other's reset
+only through a two-flop synchronizer and clears its own ends of the
+crossings with it. Both clocks must therefore run while either reset is
+asserted, and ``core_clk`` must run at 50 MHz or more, which the fabric side's
+wait of four ``hclk`` cycles before its first transfer assumes.
+
+The two resets are compared below.
+
+==============  ===========================  ===========================  ==============================================
+Reset           Assertion                    Release                      Minimum length
+==============  ===========================  ===========================  ==============================================
+``core_rst_n``  asynchronous                 through the two-stage        4 ``hclk`` cycles (80 ns at the nominal
+                                             ``reset_sync`` on            clock)
+                                             ``core_clk``
+``hresetn``     asynchronous                 synchronous to ``hclk``,     4 ``hclk`` cycles (80 ns at the nominal
+                                             with recovery and removal    clock)
+                                             timed (3.0 ns share)
+==============  ===========================  ===========================  ==============================================
+
+The first access after each reset is as follows.
+
+* After ``core_rst_n`` rises, ``rx_ready`` rises on the third ``core_clk``
+  edge, or the fourth if the first synchronizer stage resolves late. Bins are
+  then accepted, and dropped and counted, until the configuration has been
+  resent and the carrier is enabled and initialized. The register file
+  answers throughout. Once CORE_READY shows in STATUS, the fabric side
+  resends the configuration after four ``hclk`` cycles, and every enabled
+  carrier initializes in 2,048 ``core_clk`` cycles.
+* After ``hresetn`` rises, the AHB-Lite transfer in the first cycle is
+  served, and the registers hold their reset values. The core domain keeps
+  running with its old configuration until the fabric side sends the reset
+  configuration, which disables all carriers.
+
+While ``core_rst_n`` is low, ``rx_ready`` and ``wt_valid`` are low. In
+``test_mode`` the core reset synchronizer is bypassed, so ``core_rst_n``
+reaches the core flops directly.
+
+7. Scan
+=======
+
+7.1 Chains
+----------
+
+Scan is full, with the kit's scan flops, and every clock gate is held open
+while ``scan_en`` or ``test_mode`` is high. Core chain i runs from
+``scan_in[i]`` through chain i of ``u_trk0``, ``u_trk1``, ``u_trk2`` and
+``u_trk3`` in that order, then through a share of the spine's core flops to
+``scan_out[i]``. Chain 8 holds the ``hclk`` flops alone. No chain ends on a
+synchronizer's first stage.
+
+The chains of the netlists of runs 12 and 13, as the project's scan shift
+simulation traced them, are below.
+
+=======  ==========  =========================================  =======
+Chain    Clock       Flops in order                             Length
+=======  ==========  =========================================  =======
+0 to 6   core_clk    4 x 403 in the trackers, then 261 spine    1,873
+7        core_clk    4 x 396 in the trackers, then 260 spine    1,844
+8        hclk        560 spine                                  560
+=======  ==========  =========================================  =======
+
+Every chain shifted a pattern through from end to end at 40 ns in that
+simulation, with ``core_rst_n`` and ``hresetn`` held high.
+
+7.2 Protocol
+------------
+
+The tester must keep the rules below, which match the test section of the
+specification.
+
+* Shift runs at 25 MHz (40 ns) on ``core_clk`` and ``hclk`` together, in
+  phase, with ``scan_en`` and ``test_mode`` high.
+* ``test_mode`` stays high through shift and capture.
+* ``core_rst_n`` and ``hresetn`` are held high while shifting.
+* ``scan_en`` changes only while both clocks are stopped, or while they run
+  at the shift rate with at least one full shift period (40 ns) between the
+  change at the pin and the next rising edge of either clock.
+* Capture runs at the shift rate. At-speed capture is not supported.
+* Patterns mask the first stages of the synchronizers during capture,
+  because both clocks then run in phase and those flops see real paths from
+  the other domain.
+
+The rules on ``scan_en`` and capture are needed because sign-off holds
+``scan_en`` at 0 in func mode and at 1 in shift mode, so the change between
+shift and capture, and capture itself with ``test_mode`` high, are timed in
+no mode. The path from the ``scan_en`` pin to the farthest scan flop is far
+shorter than 40 ns.
+
+8. Checks and Open Items
+========================
+
+8.1 Sign-off
+------------
+
+The results that bear on integration are below.
+
+==========================================  =====================  ==========
+Check                                       Result                 Run
+==========================================  =====================  ==========
+Sign-off of ``rls_tracker``                 PASS, 29 checks        run 12
+Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 13
+Top setup (slow), hold, tracker views       +0.144 ns, +0.071 ns   run 13
+                                            (estimate)
+Flat timing, both levels, func, slow        -1.862 ns setup        run 13
+Flat timing, both levels, shift, slow       +2.153 ns setup        run 13
+Flat hold, both levels, every corner        +0.046 ns              run 13
+DRC and LVS with the kit's decks            clean                  runs 12, 13
+TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 13
+Scan shift through every chain              9 of 9 chains pass     run 13
+==========================================  =====================  ==========
+
+The flat miss runs from ``scan_en`` into the trackers' scan flops under the
+7.5 ns crossing bound, with ``scan_en`` free in func mode as the constraints
+of run 13 set it. The func mode now holds ``scan_en`` at 0, flat timing has
+not been run again with it, and the tester rule of section 7.2 covers the
+change of ``scan_en``. The top's own sign-off
+reads the trackers through their Liberty abstracts, which is why its setup
+figure is an estimate. The chip should time the block flat, from the
+netlists and parasitics of both levels.
+
+8.2 Not checked
+---------------
+
+The following were not checked by sign-off or by the project's own scripts:
+
+* the change of ``scan_en`` between shift and capture, capture with
+  ``test_mode`` high, and hold between the two clock domains during capture,
+* the hand-off views themselves, which no run has yet read back in a chip
+  session,
+* the IR drop at the slow and fast corners, with the chip's own grid, or with
+  straps fed only at their ends,
+* clock slew, on which the SDC sets no limit,
+* the TopMetal2 spacing between the block's straps and chip lines beside the
+  outline,
+* a complete ``make signoff`` from a clean checkout as one command, whose
+  parts were run one by one on the layouts of runs 12 and 13.
