@@ -136,10 +136,12 @@ $(1)/final.gds: $(1)/gds.stamp
 
 # Pictures: cells and macros of the placement, and the routed layout
 $(1)/images/place.png: $(1)/6_place.odb scripts/layout_image.py
+	@mkdir -p $(1)/images
 	$$(call run,$(1),image_place,$(2),klayout -zz -r scripts/layout_image.py \
 	  -rd kit=$(KIT)/ihp-sg13g2 -rd layout=$(1)/6_place.def -rd lefs="$(KIT_LEFS) $(9)" \
 	  -rd show="189/4 50/4 126/4" -rd out_file=$$@)
 $(1)/images/route.png: $(1)/final.gds scripts/layout_image.py
+	@mkdir -p $(1)/images
 	$$(call run,$(1),image_route,$(2),klayout -zz -r scripts/layout_image.py \
 	  -rd kit=$(KIT)/ihp-sg13g2 -rd layout=$(1)/final.gds -rd out_file=$$@)
 
@@ -198,6 +200,7 @@ signoff-build: $(TRK)/final.gds $(TOP)/final.gds images-trk images-top images-co
 # Congestion of the top's global route, from its guides
 images-congestion: $(TOP)/images/congestion.png
 $(TOP)/images/congestion.png: $(TOP)/8_grt.odb scripts/congestion_map.py
+	@mkdir -p $(TOP)/images
 	python3 scripts/congestion_map.py $@
 
 # ==========================================================================

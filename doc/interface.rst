@@ -220,6 +220,26 @@ configuration. Once it has arrived, CONFIG_LOADED is set and every enabled
 carrier is initialized. Pending INIT commands written during the reset are
 delivered with that transfer.
 
+A tracker writes no SRAM word from the moment ``core_rst_n`` is asserted, and
+after the release it writes only for the bins that it starts. A bin in flight
+gives no further output or monitor event. Each of its words keeps the value
+that it had when the reset was asserted, which depends on the cycle of the
+bin's schedule (Channel Tracker Specification, section 3.2) in which that
+happened, as the table below gives. Every other bin keeps all its words.
+
+=======================  ======================  ==================================
+Reset asserted in cycle  P11, P22, P12           w1, w2, E, R
+=======================  ======================  ==================================
+0 to 18                  old                     old
+19 or 20                 old                     new
+=======================  ======================  ==================================
+
+A carrier takes no data bin after a core reset until its init sequence has
+ended, so from then on each of its 256 bins holds the init words (P11 = P22 =
+p0, P12 = 0, w1 = w2 = 0, E = R = 0), whatever was in flight. A tracker driven
+alone keeps the words of the table until it is sent an init bin, and a data
+bin sent without one reads them.
+
 4.3 Fabric reset alone
 ----------------------
 

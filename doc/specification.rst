@@ -601,7 +601,7 @@ them.
 Level         Die um                  Core um                 Aspect
 ============  ======================  ======================  ==========
 rls_tracker   1,320.00 x 1,065.96     1,310.40 x 1,058.40     1.238
-lovosice      2,820.96 x 2,411.52     2,820.96 x 2,411.52     1.170
+lovosice      2,820.96 x 2,411.52     2,790.24 x 2,373.84     1.170
 ============  ======================  ======================  ==========
 
 8. Power Grid

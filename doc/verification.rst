@@ -36,15 +36,18 @@ unknown after reset. It failed as intended with both resets withheld.
 2. Mutants
 ==========
 
-The sign-off mutation check (commit 79f66b4, run of ``signoff run --only
-design,bench,mutants``) gave the scores below.
+The scores below were given by ``signoff run signoff/NAME.toml --only
+lock,design,bench,mutants,coverage``, first on the RTL, benches and vectors of
+commit 7ea45dc and then with the cut bins of the tracker's reset run described
+after the survivor table. The top's bench and vectors are the same in both
+runs.
 
-=============  ==================  ===================
-Level          All modules         Control logic
-=============  ==================  ===================
-lovosice       27 of 30            19 of 20
-rls_tracker    27 of 30            16 of 20
-=============  ==================  ===================
+=============  ===============  ===============  ===============  ===============
+Level          All, before      All, after       Control, before  Control, after
+=============  ===============  ===============  ===============  ===============
+lovosice       27 of 30         27 of 30         19 of 20         19 of 20
+rls_tracker    27 of 30         27 of 30         16 of 20         17 of 20
+=============  ===============  ===============  ===============  ===============
 
 The survivors that remain are listed with the reason that no test catches
 them.
@@ -52,9 +55,12 @@ them.
 ===================================================  =========================================================
 Survivor                                             Reason
 ===================================================  =========================================================
-``divergence_monitor`` count bit 7 inverted on       the count is cleared and read only an even number of
-clear (top)                                          cycles apart, on the start-slot grid, so the toggling
-                                                     bit reads true
+``divergence_monitor`` count bit 7 inverted at the   the inverted bit toggles in every cycle, and the count is
+register input (top)                                 cleared last and then used only in cycles tied to the
+                                                     tracker's start slots (the last init bin, each monitor
+                                                     event), so their spacing modulo 8 never changes. No input
+                                                     moves them off that grid, and the bit is always read in
+                                                     the phase in which it is correct
 ``trk_sched`` live data also set for init bins       the extra loads reach registers that the bin ahead has
 (top)                                                used and the bin behind reloads before use
 ``trk_sched`` busy enable of the array (top,         the skipped or extra clocks fall before the first
@@ -65,13 +71,20 @@ tracker)                                             operation of a bin, in cycl
 ``trk_sched`` live step 2 (tracker)                  the pre-adder reloads unchanged read registers
 clock-gate test enable stuck at 0 (top, tracker)     shows only with ``scan_en`` or ``test_mode`` high, for
                                                      which the stream has no function
-``trk_sched`` live step 18 set every interval        changes a stored word only for a bin in flight at a
-(tracker)                                            core reset, whose state the specification calls lost
 ===================================================  =========================================================
 
-The last case would be testable only if the specification fixed the state of
-a bin that is in flight at a core reset. It does not, and no such rule was
-added.
+The reason given for the ``divergence_monitor`` survivor is an argument from
+the start-slot grid, drawn from the RTL and from the twelve top runs in which
+the mutant survived. It is not a formal proof.
+
+A core reset cuts the bins in flight, and the words that a cut bin leaves are
+given in the interface specification (section 4.2). The tracker's reset run
+tests this rule. It cuts bin 5 with a reset in each cycle from 15 to 22 of its
+schedule and sends the bin again after each release with no init, so every
+result shows the words that the cut left. This catches ``trk_sched`` live step
+18 set every interval, which after the release wrote the weights and powers
+held for the bin in the third context tap. At the top every carrier is
+initialized after a core reset, so there the cut words are never read.
 
 3. Coverage
 ===========
@@ -85,7 +98,10 @@ lock,design,bench,coverage`` after commit f3e2bf4. The first used the bench
 and vectors of that commit, the second the additions described after the
 table. The BLOCK read of carrier 1 was added after the interface
 specification fixed BLOCK to saturate at 511, and the bench passed with it
-(``--only lock,design,bench``); coverage was not measured again after that.
+(``--only lock,design,bench``). The runs of section 2 measured both benches
+again, with the BLOCK read and the tracker's cut bins, and each reached all of
+its points: 237 of 237 lines and 103 of 103 branches in the tracker, 541 of 541
+lines and 228 of 228 branches at the top.
 
 ================================  ==============  ===============  ==========================================
 Top bench                         Lines           Branches         Not reached

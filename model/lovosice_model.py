@@ -215,9 +215,16 @@ def update(state, x1r, x1i, x2r, x2i, dr, di, m, s, trace=None):
 # Tracker with 256 bins
 # ----------------------------------------------------------------------------
 
+# A bin in flight at a core reset keeps each word that its write cycle had
+# completed before the reset was asserted, and its old value otherwise.
+CYCLE_W_WRITE = 18
+CYCLE_P_WRITE = 20
+
+
 class TrackerModel:
     def __init__(self):
         self.state = [None] * BINS
+        self.before = {}
 
     def process(self, init, bin, x1, x2, d, m, s, p0):
         """Returns (output, monitor), or None for an init bin.
@@ -232,10 +239,28 @@ class TrackerModel:
         if current is None:
             raise ValueError(f"bin {bin} used before its init")
         new, saturated = update(current, x1[0], x1[1], x2[0], x2[1], d[0], d[1], m, s)
+        self.before[bin] = current
         self.state[bin] = new
         output = (bin, new.w1r, new.w1i, new.w2r, new.w2i, new.e)
         monitor = (bin, new.e, new.r, saturated)
         return output, monitor
+
+    def core_reset(self, in_flight):
+        """Applies a core reset asserted in the given cycle of each bin in flight.
+
+        in_flight maps a bin to the cycle of its schedule in which the reset
+        is asserted. Every other bin keeps its words.
+        """
+        for bin, cycle in in_flight.items():
+            old = self.before[bin]
+            new = self.state[bin]
+            if cycle <= CYCLE_W_WRITE:
+                self.state[bin] = old
+            elif cycle <= CYCLE_P_WRITE:
+                self.state[bin] = BinState(p11=old.p11, p22=old.p22, p12r=old.p12r, p12i=old.p12i,
+                                           w1r=new.w1r, w1i=new.w1i, w2r=new.w2r, w2i=new.w2i,
+                                           e=new.e, r=new.r)
+        self.before.clear()
 
 
 # ----------------------------------------------------------------------------

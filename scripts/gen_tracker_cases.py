@@ -112,9 +112,15 @@ class Case:
                 x1, x2, d = channel.sample(bin)
                 self.data(bin, x1, x2, d, gap=gap)
 
-    def reset(self, gap=0, phase=0):
+    def reset(self, gap=0, phase=0, in_flight=None):
+        """in_flight maps each bin in flight to the cycle in which the reset
+        is asserted. Without it the words are taken as unknown, and every bin
+        needs an init before its next data."""
         self.line(OP_RESET, gap=gap, phase=phase)
-        self.tracker = model.TrackerModel()
+        if in_flight is None:
+            self.tracker = model.TrackerModel()
+        else:
+            self.tracker.core_reset(in_flight)
 
     def sync(self, gap=0):
         self.line(OP_SYNC, gap=gap)
@@ -492,6 +498,17 @@ def case_reset():
     case.reset(gap=0, phase=6)
     case.init(bins)
     case.channel(channel, bins, 2, gap=1)
+
+    # A bin is cut by a reset in each cycle from 15 to 22 of its schedule,
+    # with no init after the reset, and the next bin of the same number reads
+    # what it left. At in_phase 3 the first bin after a release starts in the
+    # cycle after its handshake, so a reset gap of g cuts it in cycle g - 1.
+    case.sync()
+    case.reset(gap=4, phase=3, in_flight={})
+    for cycle in range(15, 23):
+        case.channel(channel, [5], 1)
+        case.reset(gap=cycle + 1, phase=3, in_flight={5: cycle})
+    case.channel(channel, [5, 6], 1)
     return case
 
 
