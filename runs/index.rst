@@ -31,11 +31,18 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 12    tracker     4bd7be8      sign-off, PASS    +0.051    0.000    +0.046    0         0      662,258         ``tracker_signoff_pass``
 13    top         c33bac1      sign-off, PASS    +0.144    0.000    +0.071    0         0      295,813         ``top_signoff_pass``
 14    top         c33bac1*     global route      -0.330    -50.51   +0.270    0         --     --              ``top_signoff_pass``
+15    tracker     d625413      global route      +0.009    0.000    +0.080    0         --     --              ``closure_scan_en_rc``
+16    both        d625413      flat timing       +0.051    0.000    +0.046    --        --     --              ``closure_scan_en_rc``
+17    both        d625413      synthesis         --        --       --        --        --     --              ``closure_scan_en_rc``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
 north edge and timed against ``core_clk``. That change was stopped in detailed
 route and taken back.
+
+Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
+timing groups, with the constraints of commit d625413. Run 17 was the first
+clean ``make signoff`` and stopped at the tracker's placement picture.
 
 2. Pictures
 ===========
