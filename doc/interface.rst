@@ -103,24 +103,30 @@ The outcome of each case below is fixed.
   core reset, is accepted and dropped. It produces no output and is counted in
   that carrier's DROPPED register. Other carriers are not delayed.
 * An init sequence against traffic. From the cycle in which the sequence
-  starts, new bins of that carrier are dropped. Bins accepted before that
-  cycle are processed and their weights leave normally, ahead of the init
-  bins of the same number. The carrier takes traffic again once INITIALIZED
-  is set (2,048 cycles after the start of the sequence, at the built bin
-  interval).
-* A register write during a transfer between clocks. The write completes
-  with no wait state and updates the register at once. The core side receives
-  it with the next transfer, which starts when the current one ends.
+  starts, new bins of that carrier are dropped. A bin counts as accepted
+  before the sequence when its ``rx`` handshake comes before the first cycle
+  in which INITIALIZING is set in the core domain. Such bins are processed
+  and their weights leave normally, ahead of the init bins of the same
+  number. The carrier takes traffic again once INITIALIZED is set (2,048
+  cycles after the start of the sequence, at the built bin interval).
+* A write that requests a configuration transfer while one is in progress.
+  The write completes with no wait state and updates the register at once.
+  The core side receives it with the next transfer, which starts when the
+  current one ends (section 3.3).
+* A field written one byte lane at a time. P0 and LIMIT each span two lanes,
+  and the two writes can travel in different transfers, so the core side can
+  receive and use a value with one byte new and one old. To avoid this, P0
+  and LIMIT are written with one halfword or word write.
 * An INIT command for a carrier that is already initializing is ignored. An
   INIT command for a disabled carrier runs the sequence, and INITIALIZED
-  stays clear until the carrier is enabled, when a new sequence runs.
-* Any write to CONTROL, COMMAND or a carrier register starts a transfer. A
-  bin counts as accepted before an init sequence when its ``rx`` handshake
-  comes before the first cycle in which INITIALIZING is set in the core
-  domain.
+  stays clear until the carrier is enabled. Enabling it after the sequence
+  has ended starts a new sequence, and enabling it while the sequence runs
+  lets that sequence set INITIALIZED.
 * A command and a configuration change in one transfer. The core side loads
   the new configuration before it starts the commanded init sequence, so the
   init bins use the new p0.
+* A divergence event and a write of 1 to the same DIVERGED bit in one
+  ``hclk`` cycle. The event wins, and the flag stays set.
 
 3. Registers
 ============
@@ -129,73 +135,83 @@ The outcome of each case below is fixed.
 ----------
 
 The register file is an AHB-Lite slave with zero wait states. ``ahb_hreadyout``
-is always 1 and ``ahb_hresp`` always OKAY. A transfer is taken in a cycle with
-``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. A write updates the
-byte lanes that ``ahb_hsize`` and the low address bits select, in the data
-phase, and a size of a word or more writes the whole word. A read returns the whole word. Reads of unmapped addresses return 0
-and writes to them are ignored. Reserved fields read 0.
+is always 1 and ``ahb_hresp`` always OKAY. An AHB-Lite transfer is taken in a
+cycle with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. A write
+updates the byte lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select, in the
+data phase, and a size of a word or more writes the whole word. A read returns
+the whole word. Reads of unmapped addresses return 0, and writes to them and to
+read-only registers are ignored. Reserved fields read 0.
 
 3.2 Map
 -------
 
-The registers are listed below. Offsets are byte addresses. c is the carrier
-number, 0 to 3.
+The registers are listed below with the word that each reads after
+``hresetn``. Offsets are byte addresses, and c is the carrier number, 0 to 3.
+The last column gives the writes that request a configuration transfer. The
+fields, their byte lanes and their reset values are given in the Lovosice-CE
+Memory Map, section 5.
 
-==============  =================  ======  ===========  ================================
-Offset          Name               Access  Reset        Fields
-==============  =================  ======  ===========  ================================
-0x000           ID                 RO      0x4C4F0100   identification
-0x004           CONTROL            RW      0x00000000   [3:0] ENABLE, [7:4] AUTO_REINIT,
-                                                        [11:8] IRQ_ENABLE
-0x008           COMMAND            WO      --           [3:0] INIT, reads 0
-0x00C           STATUS             RO      see below    [3:0] INITIALIZED,
-                                                        [7:4] INITIALIZING,
-                                                        [8] CONFIG_LOADED,
-                                                        [9] TRANSFER_BUSY,
-                                                        [10] CORE_READY
-0x010           DIVERGED           RW1C    0x00000000   [3:0] sticky divergence flags
-0x040 + 0x10*c  CARRIER_CONFIG     RW      0x00000244   [3:0] M, [7:4] S, [11:8] K,
-                                                        [23:16] HOLDOFF
-0x044 + 0x10*c  CARRIER_INIT       RW      0x00400200   [15:0] P0, [24:16] LIMIT
-0x048 + 0x10*c  CARRIER_DROPPED    RO      0x00000000   [15:0] dropped bins
-0x04C + 0x10*c  CARRIER_BLOCK      RO      0x00000000   [8:0] count of the last block
-==============  =================  ======  ===========  ================================
+==============  =================  ======  ===========  ==============================
+Offset          Name               Access  Reset        Write requests a transfer
+==============  =================  ======  ===========  ==============================
+0x000           ID                 RO      0x4C4F0100   never
+0x004           CONTROL            RW      0x00000000   always, with any byte lanes
+0x008           COMMAND            WO      --           only with byte 0 selected
+0x00C           STATUS             RO      0x00000200   never
+0x010           DIVERGED           RW1C    0x00000000   never
+0x040 + 0x10*c  CARRIER_CONFIG     RW      0x00000244   always, with any byte lanes
+0x044 + 0x10*c  CARRIER_INIT       RW      0x00400200   always, with any byte lanes
+0x048 + 0x10*c  CARRIER_DROPPED    RO      0x00000000   never
+0x04C + 0x10*c  CARRIER_BLOCK      RO      0x00000000   never
+==============  =================  ======  ===========  ==============================
 
-3.3 Fields
-----------
+COMMAND reads 0. STATUS reads 0x00000200 (TRANSFER_BUSY set) in the first two
+``hclk`` cycles after ``hresetn`` is released and while the core domain is in
+reset. Otherwise its flags follow the core domain through two-flop
+synchronizers and lag it by two to three ``hclk`` cycles. DROPPED and BLOCK
+are copies of core-domain counters, refreshed by a snapshot (Lovosice-CE
+Memory Map, section 6.3), and read 0 after ``hresetn`` until the first
+snapshot arrives.
 
-The fields are defined as follows.
+3.3 Configuration transfer
+--------------------------
 
-===============  ===================================================================
-Field            Function
-===============  ===================================================================
-ENABLE[c]        carrier c takes traffic once initialized; clearing it clears the
-                 carrier's initialized bit
-AUTO_REINIT[c]   a divergence event of carrier c starts its init sequence
-IRQ_ENABLE[c]    DIVERGED[c] drives ``irq``
-INIT[c]          writing 1 requests the init sequence of carrier c
-INITIALIZED[c]   carrier c is enabled and has completed an init sequence since
-                 it was enabled, since its last init sequence started and since
-                 the last core reset
-INITIALIZING[c]  the init sequence of carrier c is running
-CONFIG_LOADED    the core side holds a configuration sent since its last reset
-TRANSFER_BUSY    a configuration transfer is in progress or pending
-CORE_READY       the core domain is out of reset
-DIVERGED[c]      set by a divergence event of carrier c, cleared by writing 1
-M                forgetting exponent m, lambda = 1 - 2^-max(m, 2)
-S                smoothing exponent s of E and R
-K                divergence threshold exponent k (E > R >> k counts)
-HOLDOFF          blocks ignored after an init sequence, 0 means 2^S
-P0               initial diagonal of P, format (16, 9), reset value 1.0
-LIMIT            divergence limit per block, 0 to 256
-DROPPED          dropped bins since the last core reset, saturating at 65535
-BLOCK            count of the last block that closed outside the hold-off, saturating at 511
-===============  ===================================================================
+The core side works from its own copy of the configuration. A transfer loads
+that copy whole, together with the INIT bits written since the previous
+transfer started. Every write that requests a transfer is carried by the first
+transfer that starts after its data phase, and such writes made while a
+transfer is in progress share the next one. A write that changes no field
+still requests a transfer, for example a CONTROL write of bytes 2 and 3 only
+or a COMMAND write of INIT 0. Writes to unmapped addresses request none. A
+read that follows a requesting write sees TRANSFER_BUSY at 1 until the core
+side has loaded it. While the core domain is in reset, writes and INIT bits
+wait in the ``hclk`` domain (section 4.2).
 
-``irq`` is the OR of ``DIVERGED & IRQ_ENABLE``, registered in the ``hclk``
-domain. STATUS, DROPPED and BLOCK are synchronized copies of core-domain
-state and lag it by a few ``hclk`` cycles. DROPPED and BLOCK read 0 after
-``hresetn`` until the first snapshot arrives.
+3.4 Divergence events
+---------------------
+
+The divergence monitor of each carrier counts the write-backs of its tracker
+with E > (R >> K) or a saturated P update. A block closes at the write-back of
+bin 255, except while the carrier is initializing. Its count is the number of
+counting write-backs since the previous close or init sequence, including the
+closing one, and saturates at 511. Write-backs are counted rather than bins,
+so a bin repeated within a block counts each time.
+
+When a block closes after the hold-off, BLOCK takes its count, and a
+divergence event is raised if the count has reached LIMIT (count >= LIMIT).
+LIMIT is 9 bits wide, 0 to 511. LIMIT 0 therefore raises an event at every
+block that closes after the hold-off, and a LIMIT above 256 is reached only
+by a block with more than 256 write-backs. The hold-off is HOLDOFF blocks, or
+2^S blocks when HOLDOFF is 0. It is loaded while an init sequence runs, so a
+later change of HOLDOFF or S applies from the next sequence. A block that
+closes within the hold-off raises no event and leaves BLOCK unchanged. K is
+applied at every write-back and LIMIT at every block close, as the core side
+holds them at that time.
+
+An event sets DIVERGED[c] a few ``hclk`` cycles after the block closes, and it
+starts the init sequence of the carrier when AUTO_REINIT[c] is set. ``irq`` is
+the OR of ``DIVERGED & IRQ_ENABLE``, registered in the ``hclk`` domain. Its
+timing is given in the Lovosice-CE Memory Map, section 7.
 
 4. Resets
 =========

@@ -114,7 +114,8 @@ Register    Bits    Field           Access  Reset  Function
 ==========  ======  ==============  ======  =====  ==================================================
 CONTROL     3:0     ENABLE          RW      0      carrier c takes traffic once initialized. Setting
                                                    the bit starts an init sequence if the carrier is
-                                                   not initialized. Clearing it clears INITIALIZED[c].
+                                                   neither initialized nor initializing. Clearing it
+                                                   clears INITIALIZED[c].
 CONTROL     7:4     AUTO_REINIT     RW      0      a divergence event of carrier c starts its init
                                                    sequence
 CONTROL     11:8    IRQ_ENABLE      RW      0      DIVERGED[c] drives ``irq``
