@@ -3,10 +3,12 @@
 # ==========================================================================
 # The repairs before routing see estimated wires. This stage extracts the
 # routed layout at each repair corner with that corner's RC scale (slow
-# with maximum RC, fast with minimum RC), repairs setup and then hold on
-# those parasitics, and reroutes only the nets whose pins changed. It runs
+# with maximum RC, fast with minimum RC), repairs slew and capacitance,
+# then setup and then hold on those parasitics, and reroutes only the nets
+# whose pins changed. It runs
 # until the slow setup slack and the fast hold slack reach their margins
-# or the rounds run out; the last extraction is reported either way.
+# with no slew or capacitance violation, or the rounds run out. The last
+# extraction is reported either way.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/reports.tcl
@@ -64,7 +66,8 @@ proc net_signatures {} {
 proc worst_slacks {} {
   set setup [expr {[sta::worst_slack_scene [sta::find_scene [lindex $::repair_corners 0]] max] * 1e9}]
   set hold  [expr {[sta::worst_slack_scene [sta::find_scene [lindex $::repair_corners end]] min] * 1e9}]
-  return [list $setup $hold]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list $setup $hold $electrical]
 }
 
 set route_args [list -output_drc $build/reports/eco_drc.rpt \
@@ -77,13 +80,14 @@ set round 0
 set log {}
 while 1 {
   extract_corners eco_round$round
-  lassign [worst_slacks] setup hold
-  set line [format "eco round %d extracted: slow setup WNS %.3f ns, fast hold WNS %.3f ns" \
-    $round $setup $hold]
+  lassign [worst_slacks] setup hold electrical
+  set line [format "eco round %d extracted: slow setup WNS %.3f ns, fast hold WNS %.3f ns, %d slew and capacitance violations" \
+    $round $setup $hold $electrical]
   puts $line
   lappend log $line
   report_corner_timing eco_round$round
-  if {($setup >= $eco_setup_margin && $hold >= $eco_hold_margin) || $round >= $eco_rounds} break
+  set met [expr {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0}]
+  if {$met || $round >= $eco_rounds} break
   incr round
 
   set before [net_signatures]
@@ -95,7 +99,10 @@ while 1 {
   # Setup is repaired by sizing and pin swaps only. New buffers would get
   # no parasitics until the next extraction, and in a first try the long
   # wires that they drove came out 0.25 ns worse once routed.
+  # A routed wire can be longer than the estimate that placement repaired
+  # against, so slew and capacitance are repaired again on the extraction.
   global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
