@@ -3,9 +3,9 @@
 # ==========================================================================
 # The repairs before routing see estimated wires. This stage extracts the
 # routed layout at each repair corner with that corner's RC scale (slow
-# with maximum RC, fast with minimum RC), repairs slew and capacitance,
-# then setup and then hold on those parasitics, and reroutes only the nets
-# whose pins changed. It runs
+# with maximum RC, fast with minimum RC), buffers input pins over their
+# slew limit, repairs setup and then hold on those parasitics, and reroutes
+# only the nets whose pins changed. It runs
 # until the slow setup slack and the fast hold slack reach their margins
 # with no slew or capacitance violation, or the rounds run out. The last
 # extraction is reported either way.
@@ -70,6 +70,39 @@ proc worst_slacks {} {
   return [list $setup $hold $electrical]
 }
 
+# A routed wire can be much longer than the estimate that placement
+# repaired against. An input pin whose slew is over its limit on the
+# extraction gets a buffer beside it. repair_design is not used here,
+# because on extracted parasitics it found the violation and changed
+# nothing, and in a later round it stopped with RSZ-0074.
+proc buffer_slew_violators {round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && $name ni $names} {
+      lappend names $name
+    }
+  }
+  set count 0
+  foreach name $names {
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+      puts "eco: slew violation at $name is not at an input pin, left to the report"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    # insert_buffer crashes without explicit names
+    insert_buffer -buffer_cell $::eco_buffer -load_pins [list [sta::find_pin $name]] -location $location \
+      -buffer_name eco${round}_slew_buffer_$count -net_name eco${round}_slew_net_$count
+    puts "eco: buffer before $name"
+    incr count
+  }
+  return $count
+}
+
 set route_args [list -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1]
 
@@ -99,10 +132,8 @@ while 1 {
   # Setup is repaired by sizing and pin swaps only. New buffers would get
   # no parasitics until the next extraction, and in a first try the long
   # wires that they drove came out 0.25 ns worse once routed.
-  # A routed wire can be longer than the estimate that placement repaired
-  # against, so slew and capacitance are repaired again on the extraction.
   global_route -start_incremental
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  buffer_slew_violators $round
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose

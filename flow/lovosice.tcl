@@ -139,12 +139,11 @@ set rc_scale         {slow 1.12 typ 1.0 fast 0.88}
 # --------------------------------------------------------------------------
 # Repair on the routed database until the slow setup slack and the fast
 # hold slack, both on extracted RC, reach these margins, with every slew
-# and capacitance within its limit. Slew and capacitance are repaired to
-# the given percent below their limits.
+# and capacitance within its limit. An input pin over its slew limit gets
+# a buffer of the given cell beside it.
 set eco_setup_margin 0.05
 set eco_hold_margin  0.03
-set eco_slew_margin  10
-set eco_cap_margin   10
+set eco_buffer       sg13g2_buf_4
 set eco_rounds       2
 
 # --------------------------------------------------------------------------
