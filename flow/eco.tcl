@@ -186,6 +186,27 @@ while 1 {
 }
 
 # --------------------------------------------------------------------------
+#  Open wires
+# --------------------------------------------------------------------------
+# The detailed router rips up and patches neighbouring nets too, clock
+# trunks with their non-default rule among them, and one such patch left
+# a trunk open. Every driver must be fully annotated by the last
+# extraction, or the stage fails.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
+  error "eco: unparsed parasitic annotation report: $annotation"
+}
+if {$partly} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  puts $listing
+  error "eco: $partly drivers are partially annotated after the last extraction (open wires)"
+}
+
+# --------------------------------------------------------------------------
 #  Reports and checkpoint
 # --------------------------------------------------------------------------
 set markers 0

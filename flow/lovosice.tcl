@@ -82,7 +82,11 @@ set tm2_max_width    5.0
 set place_corners    {slow}
 set place_density    0.60
 set timing_driven    1
-set setup_margin     0.0
+# Spine wires run long, and on the routed top of the first clean build a
+# path repaired to +0.146 ns on global-route estimates came out -0.185 ns
+# on the extraction (a 470 um net at 65 fF estimated and 96 fF extracted).
+# Setup is therefore repaired with that gap as margin before routing.
+set setup_margin     0.35
 set slew_margin      20
 set cap_margin       20
 set max_wire_length  500
