@@ -39,14 +39,18 @@ proc read_physical {} {
 }
 
 # The kit's layer and wire values are set for each loaded corner with that
-# corner's capacitance scale, so that repair before routing sees the same
-# capacitance as the extracted corners of the ECO stage and sign-off.
-proc set_corner_rc {corners} {
+# corner's capacitance scale, by default the extraction's, so that repair
+# sees the same capacitance as the extracted corners of the ECO stage and
+# sign-off.
+proc set_corner_rc {corners {scales ""}} {
+  if {$scales eq ""} {
+    set scales $::rc_scale
+  }
   foreach command {set_layer_rc set_wire_rc} {
     rename ::$command ::kit_$command
-    proc ::$command {args} [string map [list COMMAND $command CORNERS [list $corners]] {
+    proc ::$command {args} [string map [list COMMAND $command CORNERS [list $corners] SCALES [list $scales]] {
       foreach corner CORNERS {
-        set factor [dict get $::rc_scale $corner]
+        set factor [dict get {SCALES} $corner]
         set scaled {}
         set scale_next 0
         foreach word $args {

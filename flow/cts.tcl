@@ -5,7 +5,7 @@ source flow/common.tcl
 source flow/reports.tcl
 load_stage $build/6_place.odb $repair_corners
 set block [ord::get_db_block]
-set_corner_rc $repair_corners
+set_corner_rc $repair_corners $repair_rc_scale
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top
 estimate_parasitics -placement

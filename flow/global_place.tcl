@@ -4,7 +4,7 @@
 source flow/common.tcl
 load_stage $build/4_pdn.odb $place_corners
 set block [ord::get_db_block]
-set_corner_rc $place_corners
+set_corner_rc $place_corners $repair_rc_scale
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top
 

@@ -6,7 +6,7 @@ source flow/common.tcl
 source flow/reports.tcl
 load_stage $build/7_cts.odb $repair_corners
 set block [ord::get_db_block]
-set_corner_rc $repair_corners
+set_corner_rc $repair_corners $repair_rc_scale
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top

@@ -3,7 +3,7 @@
 # ==========================================================================
 source flow/common.tcl
 load_stage $build/5_global_place.odb $place_corners
-set_corner_rc $place_corners
+set_corner_rc $place_corners $repair_rc_scale
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top
 estimate_parasitics -placement

@@ -121,6 +121,9 @@ set route_iterations     64
 # rules: the slow corner with maximum RC, the fast one with minimum RC.
 set rc_scale         {slow 1.12 typ 1.0 fast 0.88}
 
+# Repair before routing sees the extraction's scale too (run 15).
+set repair_rc_scale  $rc_scale
+
 # --------------------------------------------------------------------------
 #  ECO
 # --------------------------------------------------------------------------
