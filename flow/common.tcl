@@ -50,7 +50,7 @@ proc set_corner_rc {corners {scales ""}} {
     rename ::$command ::kit_$command
     proc ::$command {args} [string map [list COMMAND $command CORNERS [list $corners] SCALES [list $scales]] {
       foreach corner CORNERS {
-        set factor [dict get {SCALES} $corner]
+        set factor [dict get SCALES $corner]
         set scaled {}
         set scale_next 0
         foreach word $args {
