@@ -34,13 +34,18 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 15    tracker     d625413      global route      +0.009    0.000    +0.080    0         --     --              ``closure_scan_en_rc``
 16    both        d625413      flat timing       +0.051    0.000    +0.046    --        --     --              ``closure_scan_en_rc``
 17    both        d625413      synthesis         --        --       --        --        --     --              ``closure_scan_en_rc``
+18    tracker     e922dc7      sign-off, full    +0.059    0.000    +0.054    0         0      667,230         ``clean_signoff_first``
+18    top         e922dc7      sign-off, full    -0.185    -0.330   +0.070    0         6      296,550         ``clean_signoff_first``
+19    top         b032bf5      global route      -0.351    -0.700   +0.080    0         --     --              ``clean_signoff_first``
+20    top         fee87e2      GDS, extracted    +0.113    0.000    +0.079    0         --     --              ``clean_signoff_first``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
 north edge and timed against ``core_clk``. That change was stopped in detailed
 route and taken back.
 
-Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
+Runs 19 and 20 built the top on the tracker views of run 18, to judge the
+top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
 clean ``make signoff`` and stopped at the tracker's placement picture.
 
