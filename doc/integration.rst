@@ -403,31 +403,31 @@ shorter than 40 ns.
 8.1 Sign-off
 ------------
 
-The results that bear on integration are below.
+The results that bear on integration are below. They come from the layouts
+of runs 12 and 13, which passed sign-off at both levels, timed again with
+the constraints that hold ``scan_en`` in each mode (run 16).
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
 Sign-off of ``rls_tracker``                 PASS, 29 checks        run 12
 Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 13
-Top setup (slow), hold, tracker views       +0.144 ns, +0.071 ns   run 13
+Top setup (slow), hold, tracker views       +0.218 ns, +0.071 ns   run 16
                                             (estimate)
-Flat timing, both levels, func, slow        -1.862 ns setup        run 13
-Flat timing, both levels, shift, slow       +2.153 ns setup        run 13
-Flat hold, both levels, every corner        +0.046 ns              run 13
+Flat timing, both levels, func, slow        +0.051 ns setup        run 16
+Flat timing, both levels, shift, slow       +2.153 ns setup        run 16
+Flat hold, both levels, every corner        +0.046 ns              run 16
 DRC and LVS with the kit's decks            clean                  runs 12, 13
 TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 13
 Scan shift through every chain              9 of 9 chains pass     run 13
 ==========================================  =====================  ==========
 
-The flat miss runs from ``scan_en`` into the trackers' scan flops under the
-7.5 ns crossing bound, with ``scan_en`` free in func mode as the constraints
-of run 13 set it. The func mode now holds ``scan_en`` at 0, flat timing has
-not been run again with it, and the tester rule of section 7.2 covers the
-change of ``scan_en``. The top's own sign-off
-reads the trackers through their Liberty abstracts, which is why its setup
-figure is an estimate. The chip should time the block flat, from the
-netlists and parasitics of both levels.
+The top's own sign-off reads the trackers through their Liberty abstracts,
+which is why its setup figure is an estimate. The chip should time the
+block flat, from the netlists and parasitics of both levels. A clean
+rebuild of both levels from one commit with ``make signoff`` has not yet
+given SIGNOFF PASS at both levels, and the release views are not yet
+fixed.
 
 8.2 Not checked
 ---------------
@@ -436,12 +436,14 @@ The following were not checked by sign-off or by the project's own scripts:
 
 * the change of ``scan_en`` between shift and capture, capture with
   ``test_mode`` high, and hold between the two clock domains during capture,
-* the hand-off views themselves, which no run has yet read back in a chip
-  session,
+* the hand-off views of a released build. The views of runs 12 and 13 were
+  read back once in a fresh OpenROAD session beside the kit (LEF, Liberty,
+  netlists, SPEF and SDC with no error or unmatched name) and the merged GDS
+  in KLayout (no missing cell),
 * the IR drop at the slow and fast corners, with the chip's own grid, or with
   straps fed only at their ends,
 * clock slew, on which the SDC sets no limit,
 * the TopMetal2 spacing between the block's straps and chip lines beside the
   outline,
-* a complete ``make signoff`` from a clean checkout as one command, whose
-  parts were run one by one on the layouts of runs 12 and 13.
+* a complete ``make signoff`` from a clean checkout as one command with
+  SIGNOFF PASS at both levels.

@@ -14,12 +14,12 @@ with ``build/`` linked to an empty folder, on 11 cores. The tracker was
 built, extracted, repaired by the ECO and signed off while the top was
 built. Stage wall times in seconds:
 
-=============  =======  =======  =====  ======  ======  =====  =====  ======  ========
-Level          synth    g.place  place  cts     g.route route  eco    finish  sign-off
-=============  =======  =======  =====  ======  ======  =====  =====  ======  ========
-rls_tracker    52       219      34     250     280     1543   979    71      1751
-lovosice       5        180      10     52      154     1459   595    43      1551
-=============  =======  =======  =====  ======  ======  =====  =====  ======  ========
+=============  =======  =======  =====  ======  =======  =====  =====  ======  ========
+Level          synth    g.place  place  cts     g.route  route  eco    finish  sign-off
+=============  =======  =======  =====  ======  =======  =====  =====  ======  ========
+rls_tracker    52       219      34     250     280      1543   979    71      1751
+lovosice       5        180      10     52      154      1459   595    43      1551
+=============  =======  =======  =====  ======  =======  =====  =====  ======  ========
 
 The tracker's build up to global route repeated run 15 exactly (the same
 DEF), so the stamps and the pinned thread count give a repeatable build.

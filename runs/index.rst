@@ -38,13 +38,18 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 18    top         e922dc7      sign-off, full    -0.185    -0.330   +0.070    0         6      296,550         ``clean_signoff_first``
 19    top         b032bf5      global route      -0.351    -0.700   +0.080    0         --     --              ``clean_signoff_first``
 20    top         fee87e2      GDS, extracted    +0.113    0.000    +0.079    0         --     --              ``clean_signoff_first``
+21    tracker     fee87e2      sign-off, full    -0.013    -0.013   +0.054    0         0      667,247         ``clean_signoff_second``
+21    top         fee87e2      sign-off, full    +0.170    0.000    +0.070    0         0      295,790         ``clean_signoff_second``
+22    tracker     fee87e2*     detailed route    -0.486    -12.19   +0.025    0         --     --              ``clean_signoff_second``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
 north edge and timed against ``core_clk``. That change was stopped in detailed
 route and taken back.
 
-Runs 19 and 20 built the top on the tracker views of run 18, to judge the
+Run 22 (marked with an asterisk) used commit fee87e2 with a 0.1 ns setup
+margin before routing in the tracker, which was not kept. Runs 18 and 21
+were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
 clean ``make signoff`` and stopped at the tracker's placement picture.
@@ -55,8 +60,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of runs 5 and 6. ``rls_tracker_route.png`` shows the
-routed tracker of run 12 and ``lovosice_route.png`` the routed top of run 13,
+show the placed levels of run 21. ``rls_tracker_route.png`` shows the
+routed tracker of run 21 and ``lovosice_route.png`` the routed top of run 21,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows
