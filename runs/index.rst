@@ -47,7 +47,8 @@ Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin mo
 north edge and timed against ``core_clk``. That change was stopped in detailed
 route and taken back.
 
-Run 22 (marked with an asterisk) used commit fee87e2 with a 0.1 ns setup
+The hand-off views of run 21 and their read-back are recorded in
+``handoff_read``. Run 22 (marked with an asterisk) used commit fee87e2 with a 0.1 ns setup
 margin before routing in the tracker, which was not kept. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
