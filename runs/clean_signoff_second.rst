@@ -111,7 +111,24 @@ it came out far worse:
 The margin was not kept, and the run was stopped in its first ECO round.
 The paths that routing cost were not analysed.
 
-6. Open
+6. Run 23
+=========
+
+Run 23 repeated the ECO stage on the routed tracker of run 21 with a third
+round, at 6 threads. Its first two rounds repeated run 21 exactly, and the
+third round went further from zero:
+
+::
+
+    eco round 1 extracted: slow setup WNS -0.001 ns, fast hold WNS 0.038 ns, 0 slew and capacitance violations
+    eco round 2 extracted: slow setup WNS -0.013 ns, fast hold WNS 0.038 ns, 0 slew and capacitance violations
+    eco round 3 extracted: slow setup WNS -0.021 ns, fast hold WNS 0.038 ns, 0 slew and capacitance violations
+
+Each round sizes to its 0.05 ns margin on the extraction it reads, and the
+reroute of the resized cells' nets then takes that margin back. More rounds
+were not kept.
+
+7. Open
 =======
 
 Two causes remain, each listed in ``signoff/pending``:
@@ -119,6 +136,7 @@ Two causes remain, each listed in ``signoff/pending``:
 * The tracker leaves routing at -0.062 ns, and the ECO's sizing settles
   within about 0.06 ns of zero either way (+0.059 ns in run 18, -0.013 ns
   in run 21, where the slew buffer changed the reroutes). A margin before
-  routing made it worse (run 22).
+  routing made it worse (run 22), and a third round did not help (run 23).
+  The ECO's reroute costs as much as its sizing gains.
 * The top's long Metal2 run to a north-edge port buffer needs a layer
   change or a buffer near the port, not another diode.
