@@ -131,7 +131,9 @@ set repair_rc_scale  $rc_scale
 # hold slack, both on extracted RC, reach these margins, with every slew
 # and capacitance within its limit. An input pin over its slew limit gets
 # a buffer of the given cell beside it.
-set eco_setup_margin 0.05
+# The reroute after each round takes back about 0.06 ns of what sizing
+# gained (runs 21 and 23), so the tracker sizes to 0.12 ns (run 24).
+set eco_setup_margin 0.12
 set eco_hold_margin  0.03
 set eco_buffer       sg13g2_buf_4
 set eco_rounds       2

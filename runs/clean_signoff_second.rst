@@ -128,7 +128,22 @@ Each round sizes to its 0.05 ns margin on the extraction it reads, and the
 reroute of the resized cells' nets then takes that margin back. More rounds
 were not kept.
 
-7. Open
+7. Run 24
+=========
+
+Run 24 repeated the ECO stage on the routed tracker of run 21 at 8 threads,
+with the rounds' setup margin raised from 0.05 ns to 0.12 ns so that the
+reroute's loss is allowed for:
+
+::
+
+    eco round 1 extracted: slow setup WNS 0.067 ns, fast hold WNS 0.038 ns, 0 slew and capacitance violations
+    eco round 2 extracted: slow setup WNS 0.036 ns, fast hold WNS 0.038 ns, 0 slew and capacitance violations
+
+The tracker's ECO settings now size to 0.12 ns. The tracker has not yet
+passed sign-off in a clean build, so the miss of run 21 stays listed.
+
+8. Open
 =======
 
 Two causes remain, each listed in ``signoff/pending``:
@@ -137,6 +152,7 @@ Two causes remain, each listed in ``signoff/pending``:
   within about 0.06 ns of zero either way (+0.059 ns in run 18, -0.013 ns
   in run 21, where the slew buffer changed the reroutes). A margin before
   routing made it worse (run 22), and a third round did not help (run 23).
-  The ECO's reroute costs as much as its sizing gains.
+  The ECO's reroute costs as much as its sizing gains, and sizing to
+  0.12 ns instead of 0.05 ns ended at +0.036 ns (run 24).
 * The top's long Metal2 run to a north-edge port buffer needs a layer
   change or a buffer near the port, not another diode.

@@ -42,6 +42,7 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 21    top         fee87e2      sign-off, full    +0.170    0.000    +0.070    0         0      295,790         ``clean_signoff_second``
 22    tracker     fee87e2*     detailed route    -0.486    -12.19   +0.025    0         --     --              ``clean_signoff_second``
 23    tracker     fee87e2*     ECO, 3 rounds     -0.021    --       +0.038    0         --     --              ``clean_signoff_second``
+24    tracker     fee87e2*     ECO, 0.12 ns      +0.036    0.000    +0.038    0         --     --              ``clean_signoff_second``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -51,7 +52,8 @@ route and taken back.
 The hand-off views of run 21 and their read-back are recorded in
 ``handoff_read``. Run 22 (marked with an asterisk) used commit fee87e2 with a 0.1 ns setup
 margin before routing in the tracker, and run 23 repeated run 21's tracker
-ECO with a third round. Neither change was kept. Runs 18 and 21
+ECO with a third round. Neither change was kept. Run 24 repeated that
+ECO with a setup margin of 0.12 ns, which was kept. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
