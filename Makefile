@@ -111,12 +111,13 @@ $(1)/8_grt.odb: $(1)/global_route.stamp
 	$$(call run,$(1),global_route,$(2),$(OPENROAD) flow/global_route.tcl)
 
 $(1)/route.stamp: $(1)/8_grt.odb FORCE
-	@$(STAMP) $$@ flow/common.tcl flow/route.tcl flow/$(2).tcl#routing $(1)/8_grt.odb
+	@$(STAMP) $$@ flow/common.tcl flow/antenna.tcl flow/route.tcl flow/$(2).tcl#routing \
+	  flow/$(2).tcl#clock flow/$(2).tcl#eco $(1)/8_grt.odb $(7)
 $(1)/9_route.odb: $(1)/route.stamp
 	$$(call run,$(1),route,$(2),$(OPENROAD) flow/route.tcl)
 
 $(1)/eco.stamp: $(1)/9_route.odb $(7) FORCE
-	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/eco.tcl flow/extract.tcl flow/$(2).tcl#eco flow/$(2).tcl#extraction \
+	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/antenna.tcl flow/eco.tcl flow/extract.tcl flow/$(2).tcl#eco flow/$(2).tcl#extraction \
 	  flow/$(2).tcl#routing flow/$(2).tcl#clock flow/$(2).tcl#placement constraints/$(2).sdc $(1)/9_route.odb $(7)
 $(1)/10_eco.odb: $(1)/eco.stamp
 	$$(call run,$(1),eco,$(2),$(OPENROAD) flow/eco.tcl)

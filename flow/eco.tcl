@@ -4,14 +4,16 @@
 # The repairs before routing see estimated wires. This stage extracts the
 # routed layout at each repair corner with that corner's RC scale (slow
 # with maximum RC, fast with minimum RC), buffers input pins over their
-# slew limit, repairs setup and then hold on those parasitics, and reroutes
-# only the nets whose pins changed. It runs
-# until the slow setup slack and the fast hold slack reach their margins
-# with no slew or capacitance violation, or the rounds run out. The last
-# extraction is reported either way.
+# slew limit, splits nets whose antenna violation the diodes did not mend,
+# repairs setup and then hold on those parasitics, and reroutes only the
+# nets whose pins changed. It runs until the slow setup slack and the fast
+# hold slack reach their margins with no slew, capacitance or antenna
+# violation, or the rounds run out. The last extraction is reported either
+# way.
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/reports.tcl
+source flow/antenna.tcl
 read_libraries $repair_corners
 read_db $build/9_route.odb
 read_constraints
@@ -106,6 +108,21 @@ proc buffer_slew_violators {round} {
 set route_args [list -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1]
 
+# The detailed router, started on a routed database, routed the nets with
+# a non-default rule (the top's clock trunk) again although their wires
+# were kept, and left pieces of them at zero length, so that 6 of the 7
+# trunk nets were open. With the rules taken off for the route, it still
+# patched one trunk net and left it open. Every net with a non-default
+# rule therefore loses its wires in a round that reroutes, and is routed
+# from its new global route as in the route stage.
+proc rule_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { lappend names [$net getName] }
+  }
+  return $names
+}
+
 # --------------------------------------------------------------------------
 #  Rounds
 # --------------------------------------------------------------------------
@@ -114,12 +131,13 @@ set log {}
 while 1 {
   extract_corners eco_round$round
   lassign [worst_slacks] setup hold electrical
-  set line [format "eco round %d extracted: slow setup WNS %.3f ns, fast hold WNS %.3f ns, %d slew and capacitance violations" \
-    $round $setup $hold $electrical]
+  set violators [antenna_violators eco_round$round]
+  set line [format "eco round %d extracted: slow setup WNS %.3f ns, fast hold WNS %.3f ns, %d slew and capacitance violations, %d antenna violations" \
+    $round $setup $hold $electrical [llength $violators]]
   puts $line
   lappend log $line
   report_corner_timing eco_round$round
-  set met [expr {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0}]
+  set met [expr {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0 && ![llength $violators]}]
   if {$met || $round >= $eco_rounds} break
   incr round
 
@@ -134,6 +152,7 @@ while 1 {
   # wires that they drove came out 0.25 ns worse once routed.
   global_route -start_incremental
   buffer_slew_violators $round
+  split_antenna_violators eco$round $violators
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
@@ -160,8 +179,17 @@ while 1 {
   # their wires and are routed again.
   set after [net_signatures]
   set touched 0
+  set rerouted {}
   dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    lappend rerouted $name
+  }
+  if {[llength $rerouted]} {
+    foreach name [rule_nets] {
+      if {$name ni $rerouted} { lappend rerouted $name }
+    }
+  }
+  foreach name $rerouted {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
