@@ -424,10 +424,19 @@ Scan shift through every chain              9 of 9 chains pass     run 13
 
 The top's own sign-off reads the trackers through their Liberty abstracts,
 which is why its setup figure is an estimate. The chip should time the
-block flat, from the netlists and parasitics of both levels. A clean
-rebuild of both levels from one commit with ``make signoff`` has not yet
-given SIGNOFF PASS at both levels, and the release views are not yet
-fixed.
+block flat, from the netlists and parasitics of both levels.
+
+The third clean rebuild of both levels from one commit (run 30) gave
+SIGNOFF PASS at both levels: tracker setup +0.036 ns and hold +0.054 ns,
+top setup +0.053 ns and hold +0.082 ns on the tracker views, DRC, LVS and
+antennas clean. Its flat timing missed setup by 0.042 ns at the slow
+corner in func mode, on the input ``rx_data[80]``. The reference register
+of the port budgets (section 5.2) is ``wt_data[51]_reg`` at 3.365 ns in the
+top's own reading and a register inside ``u_trk1`` at 3.459 ns in the flat
+one, so an input budget counted flat arrives 0.094 ns later. A chip that
+times the block flat sees the flat figure. A larger setup margin in the
+top's repair passed flat timing on run 30's layout (run 31) and is not yet
+through a clean rebuild, so the release views are not yet fixed.
 
 8.2 Not checked
 ---------------

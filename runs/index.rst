@@ -43,6 +43,14 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 22    tracker     fee87e2*     detailed route    -0.486    -12.19   +0.025    0         --     --              ``clean_signoff_second``
 23    tracker     fee87e2*     ECO, 3 rounds     -0.021    --       +0.038    0         --     --              ``clean_signoff_second``
 24    tracker     fee87e2*     ECO, 0.12 ns      +0.036    0.000    +0.038    0         --     --              ``clean_signoff_second``
+25    top         fee87e2*     ECO, split        +0.244    --       +0.067    0         --     --              ``antenna_split``
+26    top         fee87e2*     ECO, split        +0.238    --       +0.067    0         --     --              ``antenna_split``
+27    top         fee87e2*     sign-off, part    +0.233    0.000    +0.067    0         --     --              ``antenna_split``
+28    top         fee87e2*     ECO, extracted    +0.233    0.000    +0.067    0         0      --              ``antenna_split``
+29    tracker     f0c5604      sign-off, full    +0.036    0.000    +0.054    0         0      667,251         ``antenna_split``
+30    tracker     5bf9f05      sign-off, PASS    +0.036    0.000    +0.054    0         0      667,251         ``clean_signoff_third``
+30    top         5bf9f05      sign-off, PASS    +0.053    0.000    +0.082    0         0      295,965         ``clean_signoff_third``
+31    top         5bf9f05*     ECO, 0.15 ns      +0.188    0.000    +0.069    0         --     --              ``clean_signoff_third``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -53,7 +61,13 @@ The hand-off views of run 21 and their read-back are recorded in
 ``handoff_read``. Run 22 (marked with an asterisk) used commit fee87e2 with a 0.1 ns setup
 margin before routing in the tracker, and run 23 repeated run 21's tracker
 ECO with a third round. Neither change was kept. Run 24 repeated that
-ECO with a setup margin of 0.12 ns, which was kept. Runs 18 and 21
+ECO with a setup margin of 0.12 ns, which was kept. Runs 25 to 28
+(marked with an asterisk) started from run 21's routed top with the
+antenna split and the ECO's handling of rule nets of commit ef5b8d0.
+Run 29 built the tracker alone from a fresh clone of commit f0c5604 and
+ran its sign-off. Run 30 was the third clean ``make signoff``. Run 31 (marked
+with an asterisk) repeated run 30's top ECO with a setup margin of 0.15 ns,
+which was kept; its WNS is the ECO's last extraction. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
@@ -65,8 +79,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of run 21. ``rls_tracker_route.png`` shows the
-routed tracker of run 21 and ``lovosice_route.png`` the routed top of run 21,
+show the placed levels of run 30. ``rls_tracker_route.png`` shows the
+routed tracker of run 30 and ``lovosice_route.png`` the routed top of run 30,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows
