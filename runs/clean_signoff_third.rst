@@ -127,3 +127,21 @@ Every driver was fully annotated. Flat timing then passed:
 The worst flat path is now the tracker's own (+0.036 ns). The setting is
 committed in ``flow/lovosice.tcl`` (ECO section); it has not been through a
 clean build, so the flat-timing row stays in ``signoff/pending``.
+
+Run 31's top was then given the whole sign-off (``signoff run
+signoff/lovosice.toml``, own ``--out``) in a scratch clone of commit
+5bf9f05 with run 30's tracker and its sign-off. Every check passed but
+``record``, which compares the figures with that clone's
+``runs/signoff.csv``; that file still held runs 12 and 13 (for example
+15,546 timed endpoints against 12,871 measured), so the failure is of the
+scratch folder, not of the layout:
+
+::
+
+    PASS  antenna, routing, lvs, drc, slack, electrical, ir, levels, goals (30 checks in all)
+    FAIL  record
+    SIGNOFF FAIL lovosice (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Top setup on the tracker views rose from +0.053 to +0.134 ns, hold stayed
+at +0.082 ns, and the cell area grew by 5 um2. The ECO's reroute of the
+rule nets passed routing, LVS and DRC here.

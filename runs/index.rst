@@ -50,7 +50,7 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 29    tracker     f0c5604      sign-off, full    +0.036    0.000    +0.054    0         0      667,251         ``antenna_split``
 30    tracker     5bf9f05      sign-off, PASS    +0.036    0.000    +0.054    0         0      667,251         ``clean_signoff_third``
 30    top         5bf9f05      sign-off, PASS    +0.053    0.000    +0.082    0         0      295,965         ``clean_signoff_third``
-31    top         5bf9f05*     ECO, 0.15 ns      +0.188    0.000    +0.069    0         --     --              ``clean_signoff_third``
+31    top         5bf9f05*     sign-off, part    +0.134    0.000    +0.082    0         0      295,970         ``clean_signoff_third``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -67,7 +67,8 @@ antenna split and the ECO's handling of rule nets of commit ef5b8d0.
 Run 29 built the tracker alone from a fresh clone of commit f0c5604 and
 ran its sign-off. Run 30 was the third clean ``make signoff``. Run 31 (marked
 with an asterisk) repeated run 30's top ECO with a setup margin of 0.15 ns,
-which was kept; its WNS is the ECO's last extraction. Runs 18 and 21
+which was kept, and its top was given the whole sign-off in a scratch
+clone with run 30's tracker. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
