@@ -145,3 +145,24 @@ scratch folder, not of the layout:
 Top setup on the tracker views rose from +0.053 to +0.134 ns, hold stayed
 at +0.082 ns, and the cell area grew by 5 um2. The ECO's reroute of the
 rule nets passed routing, LVS and DRC here.
+
+5. Stricter Antenna Reading
+===========================
+
+The kit's antenna deck counts a diode that only a higher metal joins to a
+gate. A copy of it that gives such a diode no credit was run with KLayout
+on the merged top GDS of run 21 and of run 30, as a probe; it is not one of
+the project's checks. On run 21 it marked the gate of ``output2130`` (the
+antenna net of run 21) and the two tracker gates below. On run 30 it marked
+nothing at the top level, and two gates inside ``rls_tracker``, each
+reported once per layer from the first layer over the limit:
+
+==================================  ==============================  ================
+Gate polygons in rls_tracker, um    Summed ratio (largest layer)    Layers marked
+==================================  ==============================  ================
+(57.9, 938.9) and (57.9, 940.6)     209.1 to Metal4 (Metal3 139)    Metal4 and up
+(653.8, 960.0) and (653.8, 962.0)   217.0 to Metal5 (Metal3 117)    Metal5 and up
+==================================  ==============================  ================
+
+Sign-off's antenna and DRC checks pass both levels. The two gates were not traced to their nets
+and not repaired.
