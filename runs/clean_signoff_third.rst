@@ -166,3 +166,18 @@ Gate polygons in rls_tracker, um    Summed ratio (largest layer)    Layers marke
 
 Sign-off's antenna and DRC checks pass both levels. The two gates were not traced to their nets
 and not repaired.
+
+6. Release Bars on Run 30's Tracker
+===================================
+
+``signoff run signoff/rls_tracker.toml --release`` (own ``--out``) was run
+on run 30's tracker in its clean clone, with the ``runs/signoff.csv`` that
+run 30 recorded, to see the release bars ahead of a release. It passed:
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS rls_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is not a release: run 30 failed an own check (flat timing), and the
+top's release bars were not run.
