@@ -51,6 +51,10 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 30    tracker     5bf9f05      sign-off, PASS    +0.036    0.000    +0.054    0         0      667,251         ``clean_signoff_third``
 30    top         5bf9f05      sign-off, PASS    +0.053    0.000    +0.082    0         0      295,965         ``clean_signoff_third``
 31    top         5bf9f05*     sign-off, part    +0.134    0.000    +0.082    0         0      295,970         ``clean_signoff_third``
+32    tracker     a8bbff6      sign-off, PASS    +0.036    0.000    +0.054    0         0      667,251         ``clean_signoff_fourth``
+32    top         a8bbff6      global route      --        --       --        --        --     --              ``clean_signoff_fourth``
+33    tracker     e2577f0      sign-off, PASS    +0.036    0.000    +0.054    0         0      667,251         ``clean_signoff_fourth``
+33    top         e2577f0      sign-off, PASS    +0.134    0.000    +0.082    0         0      295,970         ``clean_signoff_fourth``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -68,7 +72,9 @@ Run 29 built the tracker alone from a fresh clone of commit f0c5604 and
 ran its sign-off. Run 30 was the third clean ``make signoff``. Run 31 (marked
 with an asterisk) repeated run 30's top ECO with a setup margin of 0.15 ns,
 which was kept, and its top was given the whole sign-off in a scratch
-clone with run 30's tracker. Runs 18 and 21
+clone with run 30's tracker. Run 32, the fourth clean ``make signoff``, was
+stopped in the top's route stage. Run 33, the fifth, passed sign-off at
+both levels and every own check; it is the build of release 1.0. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
@@ -80,8 +86,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of run 30. ``rls_tracker_route.png`` shows the
-routed tracker of run 30 and ``lovosice_route.png`` the routed top of run 30,
+show the placed levels of run 33. ``rls_tracker_route.png`` shows the
+routed tracker of run 33 and ``lovosice_route.png`` the routed top of run 33,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows

@@ -1,16 +1,16 @@
 name,figure,value
 lovosice,bench_bin_interval_cycles,8
 lovosice,bench_latency_cycles,29
-lovosice,cell_area_um2,295965
+lovosice,cell_area_um2,295970
 lovosice,core_area_um2,6.62358e+06
 lovosice,die_area_um2,6.8028e+06
 lovosice,excepted_endpoints,1248
 lovosice,exceptions,11
-lovosice,hold_slack_ns,0.081956
+lovosice,hold_slack_ns,0.082047
 lovosice,max_delays_ns,7.5
 lovosice,period_ns,7.5
 lovosice,power_mw,128.728
-lovosice,setup_slack_ns,0.052983
+lovosice,setup_slack_ns,0.134434
 lovosice,synth_cells,8110
 lovosice,timed_endpoints,12871
 lovosice,wire_length_um,1.15714e+06
