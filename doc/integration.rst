@@ -30,13 +30,13 @@ The main figures of the block are below.
 Item                                   Value
 =====================================  ======================================
 Die                                    2,820.96 x 2,411.52 um, aspect 1.170
-Placed cells                           14,091 in the spine (run 13), 48,415
-                                       in each tracker (run 12)
+Placed cells                           14,104 in the spine, 48,704 in each
+                                       tracker (run 33)
 SRAMs                                  20 RM_IHPSG13_1P_256x32_c2_bm_bist,
                                        none in the spine
 Supply                                 one domain, VDD and VSS, 1.20 V
                                        nominal
-Power, sustained workload              125.4 mW (run 13, estimate)
+Power, sign-off workload               128.7 mW (run 33, estimate)
 Clocks                                 ``core_clk`` 7.5 ns, ``hclk`` 20 ns,
                                        both 40 ns in scan shift
 =====================================  ======================================
@@ -184,7 +184,7 @@ TopMetal2   signals, supply straps (4.0 um every       --
 The kit's rule TM2.bR requires 5 um between two TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um. Every
 TopMetal2 line of the block is at most 4.0 um wide, so the rule does not
-apply inside it, and the block's own check found no violation (run 13). The
+apply inside it, and the block's own check found no violation (run 33). The
 rule does apply between a chip line wider than 5 um and a block line beside
 it. A wide chip strap that runs along the north or south edge, parallel to
 the block's outermost straps, must therefore keep 5 um from them over any
@@ -216,18 +216,18 @@ chip's drop from its supply to the straps is not counted in it.
 
 The figures below compare the limit with the measured drop of both levels
 added. The added drop was measured at the typical corner with the
-workload's power, estimated high at 57 mW a tracker against the sign-off's
-28 mW, so it is an estimate.
+workload's power, estimated high at 58 mW a tracker against the sign-off's
+29 mW, so it is an estimate.
 
 ======  ====================  ===============================  ================
-Rail    Limit, tracker + top  Both levels added (runs 12, 13)  Left within 3%
+Rail    Limit, tracker + top  Both levels added (run 33)       Left within 3%
 ======  ====================  ===============================  ================
-VDD     2.0% + 1.0%           0.784% (estimate)                2.216%
-VSS     2.0% + 1.0%           0.880% (estimate)                2.120%
+VDD     2.0% + 1.0%           0.173% (estimate)                2.827%
+VSS     2.0% + 1.0%           0.178% (estimate)                2.822%
 ======  ====================  ===============================  ================
 
-Sign-off, which feeds each level at its own supply pins, measured 0.047% in
-the tracker (run 12) and 0.068% at the top (run 13). If the chip counts its
+Sign-off, which feeds each level at its own supply pins, measured 0.051% in
+the tracker and 0.042% at the top (run 33). If the chip counts its
 own grid against the same 3% per rail, its share is at most the last column.
 A chip grid that feeds the straps only at their east and west ends adds a
 drop along each 2,821 um strap that these figures do not include.
@@ -248,22 +248,24 @@ clock pins with its registers. The chip's clock generator must drive the pin
 as the sign-off assumed (section 3.2) or the insertion delay changes.
 
 The insertion delay from the pin to every flop and SRAM clock pin, and the
-skew, were measured by flat timing of both routed levels (run 13). They are
-given below with the specification's limits of 5.1 ns and 0.7 ns. The trunk,
-root and branch take about 1.0 ns at the slow corner.
+skew, were measured by flat timing of both routed levels (run 33). They are
+given below with the specification's limits of 5.1 ns and 0.7 ns, beside
+the mean arrival inside a tracker from its clock pin, which the tracker's
+sign-off measured (run 33).
 
-=======  ==============================  ========================  ===========
-Corner   Insertion, whole block ns       Inside a tracker ns       Skew ns
-=======  ==============================  ========================  ===========
-slow     3.129 to 3.674                  2.096 to 2.627            0.544
-typ      1.957 to 2.305                  1.286 to 1.622            0.348
-fast     1.384 to 1.631                  0.892 to 1.128            0.248
-=======  ==============================  ========================  ===========
+=======  ==============================  ===========  ==============================
+Corner   Insertion, whole block ns       Skew ns      Mean arrival in a tracker ns
+=======  ==============================  ===========  ==============================
+slow     3.198 to 3.649                  0.451        2.344
+typ      1.998 to 2.291                  0.293        1.490
+fast     1.383 to 1.627                  0.244        1.014
+=======  ==============================  ===========  ==============================
 
 The latest pins are SRAM clock pins. ``hclk`` enters on
 the north edge and clocks the register file, the fabric ends of the
 crossings and ``irq`` (560 flops), with a tree of its own in the north half
-of the vertical arm.
+of the vertical arm. Its insertion delay at the slow corner is 1.201 to
+1.420 ns, with a skew of 0.218 ns (flat timing, run 33).
 
 5.2 Port budgets
 ----------------
@@ -302,9 +304,25 @@ Ports                                               Clock      Dir.      Chip sh
 ``core_rst_n`` is asserted asynchronously. Its path to the reset
 synchronizer is bounded to 7.5 ns without clock latency and has no hold
 check. In shift mode the scan and test ports keep the shares above at the
-40 ns period. On the routed top the stream ports left slack at the slow
-corner of 2.11 ns on ``rx_ready`` and 2.46 ns on ``wt_data``, and the hold
-of ``wt_ready`` left 0.23 ns at fast and 0.75 ns at slow (run 13).
+40 ns period. Read from the hand-off views of release 1.0 in func mode,
+with the trackers through their Liberty views (run 33, estimates), the
+stream ports left the setup slack below at the slow corner and the hold
+slack below at the fast corner (``runs/release_1_0.rst``).
+
+=============================  ================  ================
+Ports                          Setup, slow ns    Hold, fast ns
+=============================  ================  ================
+``rx_data``                    +0.134            +0.097
+``rx_valid``                   +0.255            +0.433
+``wt_ready``                   +1.640            +0.264
+``rx_ready``                   +2.106            --
+``wt_valid``                   +2.810            --
+``wt_data``                    +2.611            --
+=============================  ================  ================
+
+``rx_data`` is the tightest port: with the chip's share of 3.8 ns, the
+block's path from it meets setup with 0.134 ns to spare at the slow corner
+on the tracker views.
 
 6. Resets
 =========
@@ -359,7 +377,7 @@ while ``scan_en`` or ``test_mode`` is high. Core chain i runs from
 ``scan_out[i]``. Chain 8 holds the ``hclk`` flops alone. No chain ends on a
 synchronizer's first stage.
 
-The chains of the netlists of runs 12 and 13, as the project's scan shift
+The chains of the netlists of run 33, as the project's scan shift
 simulation traced them, are below.
 
 =======  ==========  =========================================  =======
@@ -403,40 +421,37 @@ shorter than 40 ns.
 8.1 Sign-off
 ------------
 
-The results that bear on integration are below. They come from the layouts
-of runs 12 and 13, which passed sign-off at both levels, timed again with
-the constraints that hold ``scan_en`` in each mode (run 16).
+The results that bear on integration are below. They come from run 33, the
+clean ``make signoff`` of release 1.0 (``runs/clean_signoff_fourth.rst``
+and ``runs/release_1_0.rst``).
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
-Sign-off of ``rls_tracker``                 PASS, 29 checks        run 12
-Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 13
-Top setup (slow), hold, tracker views       +0.218 ns, +0.071 ns   run 16
-                                            (estimate)
-Flat timing, both levels, func, slow        +0.051 ns setup        run 16
-Flat timing, both levels, shift, slow       +2.153 ns setup        run 16
-Flat hold, both levels, every corner        +0.046 ns              run 16
-DRC and LVS with the kit's decks            clean                  runs 12, 13
-TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 13
-Scan shift through every chain              9 of 9 chains pass     run 13
+Sign-off of ``rls_tracker``                 PASS, 29 checks        run 33
+Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 33
+Release bars, ``rls_tracker``               PASS, 30 checks        run 33
+Release bars, ``lovosice``                  PASS, 31 checks        run 33
+Tracker setup (slow), hold (fast)           +0.036 ns, +0.054 ns   run 33
+Top setup (slow), hold (fast), tracker      +0.134 ns, +0.082 ns   run 33
+views                                       (estimate)
+Flat timing, both levels, func, slow        +0.036 ns setup        run 33
+Flat timing, both levels, shift, slow       +2.084 ns setup        run 33
+Flat hold, both levels, every corner        +0.054 ns              run 33
+DRC, LVS and antennas with the kit's decks  clean                  run 33
+TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 33
+Scan shift through every chain              9 of 9 chains pass     run 33
 ==========================================  =====================  ==========
 
 The top's own sign-off reads the trackers through their Liberty abstracts,
 which is why its setup figure is an estimate. The chip should time the
-block flat, from the netlists and parasitics of both levels.
-
-The third clean rebuild of both levels from one commit (run 30) gave
-SIGNOFF PASS at both levels: tracker setup +0.036 ns and hold +0.054 ns,
-top setup +0.053 ns and hold +0.082 ns on the tracker views, DRC, LVS and
-antennas clean. Its flat timing missed setup by 0.042 ns at the slow
-corner in func mode, on the input ``rx_data[80]``. The reference register
-of the port budgets (section 5.2) is ``wt_data[51]_reg`` at 3.365 ns in the
-top's own reading and a register inside ``u_trk1`` at 3.459 ns in the flat
-one, so an input budget counted flat arrives 0.094 ns later. A chip that
-times the block flat sees the flat figure. A larger setup margin in the
-top's repair passed flat timing on run 30's layout (run 31) and is not yet
-through a clean rebuild, so the release views are not yet fixed.
+block flat, from the netlists and parasitics of both levels. The port
+budgets (section 5.2) are taken at the mean clock arrival, which flat
+timing finds about 0.1 ns later than the top's sign-off on the tracker
+views (``wt_data[51]_reg`` at 3.365 ns against a register inside
+``u_trk1`` at 3.459 ns in run 30). The top's repair therefore keeps 0.15 ns
+of setup margin, and flat timing of run 33 passed with the tracker's own
+path as the worst (+0.036 ns).
 
 8.2 Not checked
 ---------------
@@ -445,8 +460,8 @@ The following were not checked by sign-off or by the project's own scripts:
 
 * the change of ``scan_en`` between shift and capture, capture with
   ``test_mode`` high, and hold between the two clock domains during capture,
-* the hand-off views of a released build. The views of runs 12 and 13 were
-  read back once in a fresh OpenROAD session beside the kit (LEF, Liberty,
+* chip LVS of the power-aware netlists; the views of release 1.0 were only
+  read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
   netlists, SPEF and SDC with no error or unmatched name) and the merged GDS
   in KLayout (no missing cell),
 * the IR drop at the slow and fast corners, with the chip's own grid, or with
@@ -454,5 +469,9 @@ The following were not checked by sign-off or by the project's own scripts:
 * clock slew, on which the SDC sets no limit,
 * the TopMetal2 spacing between the block's straps and chip lines beside the
   outline,
-* a complete ``make signoff`` from a clean checkout as one command with
-  SIGNOFF PASS at both levels.
+* the stricter antenna reading, which gives no credit to a diode that only
+  a higher metal joins, on run 33's GDS. On run 30's top GDS it marked two
+  gates inside ``rls_tracker`` at summed ratios of 209 and 217 against
+  200, which were not repaired. Run 33's tracker database is the same as
+  run 30's, so they stand. The kit's antenna deck that sign-off runs passes
+  both levels.

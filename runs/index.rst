@@ -74,7 +74,8 @@ with an asterisk) repeated run 30's top ECO with a setup margin of 0.15 ns,
 which was kept, and its top was given the whole sign-off in a scratch
 clone with run 30's tracker. Run 32, the fourth clean ``make signoff``, was
 stopped in the top's route stage. Run 33, the fifth, passed sign-off at
-both levels and every own check; it is the build of release 1.0. Runs 18 and 21
+both levels and every own check; it is the build of release 1.0. Its release bars and hand-off views, read back,
+are recorded in ``release_1_0``. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
