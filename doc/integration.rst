@@ -469,9 +469,9 @@ The following were not checked by sign-off or by the project's own scripts:
 * clock slew, on which the SDC sets no limit,
 * the TopMetal2 spacing between the block's straps and chip lines beside the
   outline,
-* the stricter antenna reading, which gives no credit to a diode that only
-  a higher metal joins, on run 33's GDS. On run 30's top GDS it marked two
-  gates inside ``rls_tracker`` at summed ratios of 209 and 217 against
-  200, which were not repaired. Run 33's tracker database is the same as
-  run 30's, so they stand. The kit's antenna deck that sign-off runs passes
-  both levels.
+* two gates inside ``rls_tracker`` that a stricter reading of the kit's
+  antenna deck, which gives no credit to a diode that only a higher metal
+  joins and sums the ratios of all metals up to each layer, marks at 209
+  (Metal1 to Metal4) and 217 (Metal1 to Metal5) against 200 in the top GDS
+  of run 33 (``runs/release_1_0.rst``). They were not repaired. The kit's
+  antenna deck that sign-off runs passes both levels.

@@ -129,3 +129,16 @@ both levels. No view rests on a typical-only SRAM model: the kit's SRAM
 Liberty has its own slow, typical and fast views, the fast one at -55 C
 against -40 C for the standard cells. Chip LVS of the power-aware netlists
 was not run.
+
+5. Stricter Antenna Reading
+===========================
+
+The stricter copy of the kit's antenna deck (``clean_signoff_third.rst``,
+section 5) was run once on run 33's top GDS, with KLayout in batch mode,
+from 23:35 to 23:54. It reported 14 items, all in the cell
+``rls_tracker`` and none at the top level: the same two gates, with the
+same values, as on run 30's top GDS. Their summed ratios are 209.1 from
+Metal1 to Metal4 and 217 from Metal1 to Metal5, against 200, with no
+diode counted; no single layer's ratio exceeds 139. They were not
+repaired. Sign-off's antenna check, which runs the kit's deck, passed at
+both levels.
