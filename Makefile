@@ -250,6 +250,15 @@ ci-flow: check-withdrawn check-floorplan-trk
 	@cat $(TRK)/reports/runtimes.txt $(TRK)/reports/global_place_summary.rpt
 
 # ==========================================================================
+#  Breakdown
+# ==========================================================================
+# Cells, area and power of the signed-off tracker by origin, unit and group
+.PHONY: breakdown-trk
+breakdown-trk: $(TRK)/final.odb
+	BREAKDOWN_BUILD=$(TRK) BREAKDOWN_POWER=$(SIGNOFF_OUT)/rls_tracker/power/instances.tsv \
+	  BREAKDOWN_REPORT=$(TRK)/reports/breakdown.txt $(OPENROAD) scripts/breakdown.tcl
+
+# ==========================================================================
 #  Own checks on the final layouts
 # ==========================================================================
 .PHONY: own-checks scan-shift flat-timing ir-total tm2-spacing
