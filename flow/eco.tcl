@@ -147,14 +147,17 @@ while 1 {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Setup is repaired by sizing and pin swaps only. New buffers would get
-  # no parasitics until the next extraction, and in a first try the long
-  # wires that they drove came out 0.25 ns worse once routed.
+  # Setup is repaired by sizing only. New buffers would get no parasitics
+  # until the next extraction, and in a first try the long wires that they
+  # drove came out 0.25 ns worse once routed. Pin swaps are skipped because
+  # the extracted parasitics keep the old pin names, so a swapped pin is
+  # timed with no wire. In run 33 the swaps of round 2 were predicted at
+  # +0.140 ns and extracted at +0.036 ns.
   global_route -start_incremental
   buffer_slew_violators $round
   split_antenna_violators eco$round $violators
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   # Only new and resized cells are legalized. Unchanged cells are locked,
   # because a clock trunk buffer that moved half a micron lost a segment of
