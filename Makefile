@@ -92,8 +92,8 @@ $(1)/5_global_place.odb: $(1)/global_place.stamp
 	$$(call run,$(1),global_place,$(2),$(OPENROAD) flow/global_place.tcl)
 
 $(1)/place.stamp: $(1)/5_global_place.odb FORCE
-	@$(STAMP) $$@ flow/common.tcl flow/place.tcl flow/$(2).tcl#placement flow/$(2).tcl#extraction constraints/$(2).sdc \
-	  $(1)/5_global_place.odb
+	@$(STAMP) $$@ flow/common.tcl flow/place.tcl flow/spares.tcl flow/$(2).tcl#placement flow/$(2).tcl#extraction \
+	  constraints/$(2).sdc $(1)/5_global_place.odb
 $(1)/6_place.odb: $(1)/place.stamp
 	$$(call run,$(1),place,$(2),$(OPENROAD) flow/place.tcl)
 
@@ -244,6 +244,32 @@ check-cases: $(TRK)/1_synth.v $(TRK)/3_scan.odb $(TRK)/5_global_place.odb $(TOP)
 	$(call refuse,floorplan_trk.tcl,unconstrained,$(TRK)/1_synth.v,check_setup found problems)
 	$(call refuse,floorplan_trk.tcl,overlap,$(TRK)/1_synth.v,illegal macros)
 	$(call refuse,pdn_trk.tcl,supply,$(TRK)/3_scan.odb,Check connectivity failed)
+	@mkdir -p $(TRK)/cases/stray_flop $(TRK)/cases/spare_flops $(TOP)/cases/stray_flop $(TOP)/cases/spare_flops
+	python3 tests/cases/spare_flops.py $(TRK)/1_synth.v $(TRK)/cases/stray_flop/1_synth.v --stray stray_sdfrbpq_1_0
+	! DESIGN=rls_tracker FLOW_SETTINGS=tests/cases/rls_tracker_stray_flop.tcl $(OPENROAD) flow/floorplan_trk.tcl \
+	  > $(TRK)/cases/stray_flop/stage.log 2>&1
+	grep -q '^check_setup: 2 unclocked clock pins of spare flops' $(TRK)/cases/stray_flop/stage.log
+	grep -q '^  stray_sdfrbpq_1_0/CLK$$' $(TRK)/cases/stray_flop/stage.log
+	CASE_ODB=$(TRK)/5_global_place.odb CASE_OUT=$(TRK)/cases/spare_flops/5_global_place.odb \
+	  $(OPENROAD) tests/cases/spare_flops.tcl > $(TRK)/cases/spare_flops/odb.log
+	DESIGN=rls_tracker CHECK_ODB=$(TRK)/cases/spare_flops/5_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(TRK)/cases/spare_flops/check.log
+	grep -q '^info  2 spare flops' $(TRK)/cases/spare_flops/check.log
+	CASE_ODB=$(TRK)/5_global_place.odb CASE_OUT=$(TRK)/cases/stray_flop/5_global_place.odb \
+	  CASE_STRAY=stray_sdfrbpq_1_0 $(OPENROAD) tests/cases/spare_flops.tcl > $(TRK)/cases/stray_flop/odb.log
+	! DESIGN=rls_tracker CHECK_ODB=$(TRK)/cases/stray_flop/5_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(TRK)/cases/stray_flop/check.log
+	grep -q '^FAIL  chains hold [0-9]* of [0-9]* scan flops' $(TRK)/cases/stray_flop/check.log
+	CASE_ODB=$(TOP)/6_place.odb CASE_OUT=$(TOP)/cases/spare_flops/6_place.odb \
+	  $(OPENROAD) tests/cases/spare_flops.tcl > $(TOP)/cases/spare_flops/odb.log
+	CHECK_ODB=$(TOP)/cases/spare_flops/6_place.odb $(OPENROAD) scripts/check_floorplan_top.tcl \
+	  > $(TOP)/cases/spare_flops/check.log
+	grep -q '^info  2 spare flops' $(TOP)/cases/spare_flops/check.log
+	CASE_ODB=$(TOP)/6_place.odb CASE_OUT=$(TOP)/cases/stray_flop/6_place.odb \
+	  CASE_STRAY=stray_sdfrbpq_1_0 $(OPENROAD) tests/cases/spare_flops.tcl > $(TOP)/cases/stray_flop/odb.log
+	! CHECK_ODB=$(TOP)/cases/stray_flop/6_place.odb $(OPENROAD) scripts/check_floorplan_top.tcl \
+	  > $(TOP)/cases/stray_flop/check.log
+	grep -q '^FAIL  chains hold [0-9]* of [0-9]* spine scan flops' $(TOP)/cases/stray_flop/check.log
 	@echo "check-cases: every check failed on its bad case"
 
 ci-flow: check-withdrawn check-floorplan-trk
@@ -296,7 +322,12 @@ scan-shift-trk: $(TRK)/final.odb
 	grep -q '^chain 2: FAIL simulation: inverted' build/scan/broken.log
 	grep -q '^chain 5: FAIL simulation' build/scan/broken.log
 	grep -q '^scan-shift: FAIL, 6 of 8 chains pass' build/scan/broken.log
-	@echo "scan-shift: the broken case failed on chains 2 and 5"
+	python3 tests/cases/spare_flops.py $(TRK)/final.v build/scan/stray/rls_tracker.v --stray stray_sdfrbpq_1_0
+	! $(SCAN_SHIFT) $(SCAN_TRK) --work build/scan/stray build/scan/stray/rls_tracker.v > build/scan/stray.log 2>&1
+	grep -q '^2 spare flops (spare_\*) excepted from the chains$$' build/scan/stray.log
+	grep -q '^FAIL off every chain: stray_sdfrbpq_1_0$$' build/scan/stray.log
+	grep -q '^scan-shift: FAIL, 8 of 8 chains pass' build/scan/stray.log
+	@echo "scan-shift: the broken case failed on chains 2 and 5, the stray flop off every chain"
 
 scan-shift-top: $(TOP)/final.odb $(TRK)/final.odb
 	$(SCAN_SHIFT) $(SCAN_TOP) --work build/scan/lovosice $(TOP)/final.v $(TRK)/final.v
@@ -313,6 +344,16 @@ flat-timing: $(TRK)/final.odb $(TOP)/final.odb
 	  FLAT_SETTINGS=tests/cases/flat_timing_tight_skew.tcl scripts/flat_timing.sh rls_tracker \
 	  > build/flat/cases/tight_skew.log
 	grep -q "core_clk skew .* over 0.100 ns" build/flat/cases/tight_skew.log
+	python3 tests/cases/spare_flops.py $(TRK)/final.v build/flat/cases/spare_flops.v
+	python3 tests/cases/spare_flops.py $(TRK)/final.v build/flat/cases/stray_flop.v --stray stray_sdfrbpq_1_0
+	FLAT_OUT=build/flat/cases/spare_flops FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SETTINGS=tests/cases/flat_timing_spare_flops.tcl scripts/flat_timing.sh rls_tracker \
+	  > build/flat/cases/spare_flops.log
+	grep -q '^flat timing: 2 spare flops' build/flat/cases/spare_flops/func_slow/session.log
+	! FLAT_OUT=build/flat/cases/stray_flop FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SETTINGS=tests/cases/flat_timing_stray_flop.tcl scripts/flat_timing.sh rls_tracker \
+	  > build/flat/cases/stray_flop.log
+	grep -q '1 sinks without a propagated clock (first: stray_sdfrbpq_1_0/CLK)' build/flat/cases/stray_flop.log
 
 # Every own check, each run even when another failed
 OWN_CHECKS := check-withdrawn check-floorplan-trk check-floorplan-top check-cases scan-shift \

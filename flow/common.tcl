@@ -117,8 +117,48 @@ proc check_constraints {stage} {
   set handle [open $report]
   set lines [string trim [read $handle]]
   close $handle
-  if {$lines ne ""} {
-    puts $lines
+
+  # Spare flops have their clock tied low while they wait for a metal-only
+  # fix, so their clock pins are excepted from the unclocked pins by name.
+  set spare_prefix spare_
+  if {[info exists ::spare_prefix]} {
+    set spare_prefix $::spare_prefix
+  }
+  set kept      {}
+  set unclocked {}
+  set listed    0
+  set excepted  0
+  set section   ""
+  foreach line [split $lines \n] {
+    if {$line eq ""} {
+      set section ""
+    } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+      set section unclocked
+      incr listed $count
+    } elseif {$section eq "unclocked" && [regexp {^  (\S+)/[^/\s]+$} $line -> inst]} {
+      if {[string match ${spare_prefix}* $inst]} {
+        incr excepted
+      } else {
+        lappend unclocked $line
+      }
+    } else {
+      set section ""
+      lappend kept $line
+    }
+  }
+  if {$excepted + [llength $unclocked] != $listed} {
+    error "check_setup: $listed unclocked pins reported, [expr {$excepted + [llength $unclocked]}] read from $report"
+  }
+  if {[llength $unclocked]} {
+    set kept [concat [list "Warning: [llength $unclocked] unclocked register/latch pins besides spare flops."] \
+      $unclocked $kept]
+  }
+  if {$excepted} {
+    puts "check_setup: $excepted unclocked clock pins of spare flops (${spare_prefix}*) excepted"
+  }
+
+  if {[llength $kept]} {
+    puts [join $kept \n]
     error "check_setup found problems, see $report"
   }
   puts "check_setup: clean"

@@ -13,6 +13,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 
+# Spares
+source flow/spares.tcl
+
 # Legal placement
 detailed_placement
 optimize_mirroring

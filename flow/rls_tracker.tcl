@@ -80,6 +80,15 @@ set slew_margin      20
 set cap_margin       20
 set max_wire_length  500
 
+# Spares
+# Clusters of spare cells for metal-only fixes. Every input is tied low and
+# the gates are dont_touch, so repair leaves them alone. The flop is left
+# free of dont_touch, which would stop the tree builder.
+set spare_prefix        spare_
+set spare_cluster_cells {sg13g2_inv_2 2 sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1 sg13g2_buf_4 1}
+set spare_fraction      0.015
+set spare_tie_fanout    8
+
 # --------------------------------------------------------------------------
 #  Clock tree
 # --------------------------------------------------------------------------

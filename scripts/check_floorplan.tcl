@@ -257,11 +257,24 @@ proc follow {net} {
   }
   return {}
 }
+
+# Spare flops are tied off and wait for a metal-only fix, so they are left
+# off the chains and out of the count.
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
 set traced 0
 set chain_count 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
+  }
   if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
     fault "flop [$inst getName] has no scan"
   }
@@ -291,6 +304,7 @@ for {set index 0} {$index < $target_chains} {incr index} {
     puts "info  chain $index: $length flops"
   }
 }
+puts "info  $spare_flops spare flops (${spare_prefix}*) excepted from the chains"
 if {$traced != $scan_flops} {
   fault "chains hold $traced of $scan_flops scan flops"
 } else {

@@ -214,9 +214,22 @@ proc next_hop {net} {
   }
   return {}
 }
+
+# Spare flops are tied off and wait for a metal-only fix, so they are left
+# off the chains and out of the count.
+if {![info exists spare_prefix]} {
+  set spare_prefix spare_
+}
 set spine_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr spine_flops }
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr spine_flops
+    }
+  }
   if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} { fault "flop [$inst getName] has no scan" }
 }
 set traced 0
@@ -241,6 +254,7 @@ for {set index 0} {$index < $target_chains} {incr index} {
     puts "info  chain $index: $flops spine flops, trackers [expr {[llength $blocks] ? [join $blocks { }] : {none}}]"
   }
 }
+puts "info  $spare_flops spare flops (${spare_prefix}*) excepted from the chains"
 if {$traced != $spine_flops} {
   fault "chains hold $traced of $spine_flops spine scan flops"
 } else {

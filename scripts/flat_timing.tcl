@@ -43,6 +43,7 @@ set judged_checks [dict get {slow {max min} typ {} fast {min}} $corner]
 set judged_clock  core_clk
 set info_clocks   {hclk}
 set worst_count   5
+set spare_prefix  spare_
 
 set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat/$design"}]/${mode}_$corner
 if {[info exists ::env(FLAT_SETTINGS)]} {
@@ -193,10 +194,46 @@ set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
+# Spare flops are tied off and wait for a metal-only fix, so their clock
+# pins are excepted by instance name from the unclocked pins and the sinks.
+proc spare_pin {pin} {
+  string match ${::spare_prefix}* [get_name [get_cells -of_objects $pin]]
+}
+
 sta::redirect_file_begin $out_dir/check_setup.rpt
 check_setup -verbose
 sta::redirect_file_end
-if {[file size $out_dir/check_setup.rpt]} {
+set handle [open $out_dir/check_setup.rpt]
+set setup_lines [split [string trim [read $handle]] \n]
+close $handle
+set section ""
+set listed 0
+set unclocked_read 0
+set spare_setup_pins 0
+set setup_problems {}
+foreach line $setup_lines {
+  if {$line eq ""} {
+    set section ""
+  } elseif {[regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set section unclocked
+    incr listed $count
+  } elseif {$section eq "unclocked" && [regexp {^  (\S+)$} $line -> name]} {
+    incr unclocked_read
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [spare_pin $pin]} {
+      incr spare_setup_pins
+    } else {
+      lappend setup_problems $line
+    }
+  } else {
+    set section ""
+    lappend setup_problems $line
+  }
+}
+if {$unclocked_read != $listed} {
+  lappend faults "check_setup lists $listed unclocked pins, $unclocked_read read from $out_dir/check_setup.rpt"
+}
+if {[llength $setup_problems]} {
   lappend faults "check_setup found problems, see $out_dir/check_setup.rpt"
 }
 
@@ -263,10 +300,15 @@ proc late_arrivals {pin} {
 sta::worst_slack_cmd max
 set arrivals {}
 set unclocked {}
+set spare_sinks 0
 dict for {name pin} $sinks {
   set found [late_arrivals $pin]
   if {![dict size $found]} {
-    lappend unclocked $name
+    if {[spare_pin $pin]} {
+      incr spare_sinks
+    } else {
+      lappend unclocked $name
+    }
   }
   dict for {clock time} $found {
     dict lappend arrivals $clock [list [expr {$time * 1e9}] $name]
@@ -330,7 +372,8 @@ close $handle
 set result [expr {[llength $faults] ? "FAIL" : "PASS"}]
 set handle [open $out_dir/summary.txt w]
 foreach {key value} [list design $design mode $mode corner $corner copies [llength $copies] \
-    unannotated [llength $unannotated] partial [llength $partial] unloaded $unloaded {*}$figures] {
+    unannotated [llength $unannotated] partial [llength $partial] unloaded $unloaded \
+    spare_sinks $spare_sinks spare_setup_pins $spare_setup_pins {*}$figures] {
   puts $handle [format "%-26s %s" $key $value]
 }
 foreach fault $faults {
@@ -342,6 +385,8 @@ close $handle
 puts [format "flat timing %s %s %s: setup %s ns, hold %s ns, %s insertion %s ns, skew %s ns" \
   $design $mode $corner [dict get $figures setup_wns_ns] [dict get $figures hold_wns_ns] $judged_clock \
   [dict get $figures ${judged_clock}_insertion_max_ns] [dict get $figures ${judged_clock}_skew_ns]]
+puts "flat timing: $spare_sinks spare flops (${spare_prefix}*) excepted from the clock sinks,\
+  $spare_setup_pins of their pins from check_setup"
 foreach fault $faults {
   puts "flat timing fault: $fault"
 }

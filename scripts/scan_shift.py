@@ -17,6 +17,7 @@ SCAN_ENABLE = "scan_en"
 TEST_MODE = "test_mode"
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -364,6 +365,7 @@ class Design:
         self.names = []
         self.types = []
         self.pins = []
+        self.spares = set()
         self.flatten(self.top, "")
         self.index()
 
@@ -420,6 +422,8 @@ class Design:
                                      % (prefix, name, pin, len(bits), model.widths[pin]))
                 if len(bits) == 1:
                     pins[pin] = scoped(bits[0])
+            if name.lstrip("\\").startswith(SPARE_PREFIX):
+                self.spares.add(len(self.names))
             self.names.append(prefix + name.lstrip("\\"))
             self.types.append(model)
             self.pins.append(pins)
@@ -621,10 +625,14 @@ def trace(design, clocks):
             if chain.first_stage:
                 chain.errors.append("ends on a synchronizer's first stage (%s)" % chain.first_stage)
 
+    # Spare flops are tied off and wait for a metal-only fix, so they are
+    # left off the chains and excepted by name.
     unchained = [number for number, model in enumerate(design.types)
-                 if model.kind == "scan" and number not in chained]
+                 if model.kind == "scan" and number not in chained and number not in design.spares]
+    spares = [number for number, model in enumerate(design.types)
+              if model.kind == "scan" and number not in chained and number in design.spares]
     plain = [number for number, model in enumerate(design.types) if model.kind == "flop"]
-    return chains, unchained, plain
+    return chains, unchained, spares, plain
 
 
 def segments(design, chain):
@@ -818,7 +826,7 @@ def main():
 
     # Chains in the netlist
     design = Design(modules, top, cells)
-    chains, unchained, plain = trace(design, options.clock)
+    chains, unchained, spares, plain = trace(design, options.clock)
     width = len(chains)
     traced = time.time() - start
 
@@ -882,10 +890,11 @@ def main():
         for error in chain.errors:
             lines.append("chain %d: FAIL %s" % (chain.index, error))
     failed = [chain for chain in chains if chain.errors]
-    total = sum(model.kind == "scan" for model in design.types)
+    total = sum(model.kind == "scan" for model in design.types) - len(spares)
     lines.append("")
     lines.append("%d scan flops, %d on chains, %d off every chain, %d without scan"
                  % (total, total - len(unchained), len(unchained), len(plain)))
+    lines.append("%d spare flops (%s*) excepted from the chains" % (len(spares), SPARE_PREFIX))
     if unchained:
         lines.append("FAIL off every chain: %s" % ", ".join(design.names[number] for number in unchained[:5]))
     if plain:
