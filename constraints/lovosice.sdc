@@ -56,6 +56,11 @@ if {![info exists ::timing_views] || !$::timing_views} {
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
+# Data transitions
+# A tenth of the core period keeps every data stage inside the delay
+# tables' dense range, below their 1.263 ns point.
+set_max_transition -data_path 0.75 [get_clocks {core_clk hclk}]
+
 # --------------------------------------------------------------------------
 #  Port budgets
 # --------------------------------------------------------------------------

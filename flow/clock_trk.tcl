@@ -13,6 +13,7 @@ foreach inst [macros] {
 
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_buffer $cts_sink_buffer \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -apply_ndr none -repair_clock_nets

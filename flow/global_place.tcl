@@ -15,6 +15,42 @@ repair_tie_fanout -separation 0 [lindex $tie_high 0]/[lindex $tie_high 1]
 # First placement
 global_placement -skip_io -density $place_density
 
+# Shared ties
+# repair_tie_fanout gives every tied pin a cell of its own, one a flop for
+# the reset pins of registers without reset. Ties of one kind that lie in
+# the same square of tie_square um are merged, up to tie_fanout pins each.
+set dbu [$block getDbUnitsPerMicron]
+set square [expr {round($tie_square * $dbu)}]
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie master port
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups [list [expr {$x / $square}] [expr {$y / $square}]] $inst
+  }
+  set merged 0
+  dict for {key insts} $groups {
+    set shared ""
+    foreach inst $insts {
+      set net [[$inst findITerm $port] getNet]
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $port]]
+      if {$shared eq "" || [llength [$shared getITerms]] - 1 + [llength $loads] > $tie_fanout} {
+        set shared $net
+        continue
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $shared
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr merged
+    }
+  }
+  puts "ties: $merged $master cells merged into shared ones"
+}
+
 # --------------------------------------------------------------------------
 #  Scan chains
 # --------------------------------------------------------------------------

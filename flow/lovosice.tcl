@@ -79,6 +79,10 @@ set tm2_max_width    5.0
 # --------------------------------------------------------------------------
 #  Placement
 # --------------------------------------------------------------------------
+# Ties are shared up to the kit's fanout limit within a square, so that a
+# register bank without reset does not cost a tie cell a flop.
+set tie_fanout       8
+set tie_square       20.0
 set place_corners    {slow}
 set place_density    0.60
 set timing_driven    1
@@ -175,6 +179,6 @@ set final_corners        {slow typ fast}
 # --------------------------------------------------------------------------
 #  Outline
 # --------------------------------------------------------------------------
-# Die width and height frozen with the RTL, which the floorplan check holds
-# the derived outline to.
-set frozen_outline       {2820.96 2411.52}
+# Die width and height of the outline in the specification, which the
+# floorplan check holds the derived outline to.
+set frozen_outline       {2820.96 2381.28}

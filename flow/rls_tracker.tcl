@@ -72,11 +72,18 @@ set macro_m5_offset  5.0
 # --------------------------------------------------------------------------
 #  Placement
 # --------------------------------------------------------------------------
+# Ties are shared up to the kit's fanout limit within a square, so that a
+# register bank without reset does not cost a tie cell a flop.
+set tie_fanout       8
+set tie_square       20.0
 set place_corners    {slow}
 set place_density    0.62
 set timing_driven    1
-set setup_margin     0.0
-set slew_margin      20
+# Repair before routing keeps a setup margin on the extraction's RC, so
+# that the ECO on the routed wires stays a small cleanup. With the SDC's
+# data transition limit of 0.75 ns, a 10% slew margin repairs to 0.68 ns.
+set setup_margin     0.1
+set slew_margin      10
 set cap_margin       20
 set max_wire_length  500
 
@@ -96,8 +103,12 @@ set spare_tie_fanout    8
 # at 8 sinks and the trunk is buffered every 100 um.
 set clock_script         flow/clock_trk.tcl
 set repair_corners       {slow fast}
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer      sg13g2_buf_16
+# The builder takes the largest buffer it is offered at every level. With
+# sg13g2_buf_16 in the list, the tree of release 1.0 took 54,900 um2 and
+# 10.8 mW, so the tree stops at sg13g2_buf_8 and the leaves at sg13g2_buf_4.
+set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_8
+set cts_sink_buffer      sg13g2_buf_4
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
@@ -140,8 +151,9 @@ set repair_rc_scale  $rc_scale
 # hold slack, both on extracted RC, reach these margins, with every slew
 # and capacitance within its limit. An input pin over its slew limit gets
 # a buffer of the given cell beside it.
-# The reroute after each round takes back about 0.06 ns of what sizing
-# gained (runs 21 and 23), so the tracker sizes to 0.12 ns (run 24).
+# Sizing aims 0.12 ns above zero (run 24). The loss after a round's
+# reroute came from pin swaps timed on stale parasitics, which the ECO no
+# longer makes (runs/recovery_timing.rst).
 set eco_setup_margin 0.12
 set eco_hold_margin  0.03
 set eco_buffer       sg13g2_buf_4
@@ -160,6 +172,6 @@ set abstract_source      final
 # --------------------------------------------------------------------------
 #  Outline
 # --------------------------------------------------------------------------
-# Die width and height frozen with the RTL, which the floorplan check holds
-# the derived outline to.
-set frozen_outline       {1320.00 1065.96}
+# Die width and height of the outline in the specification, which the
+# floorplan check holds the derived outline to.
+set frozen_outline       {1320.00 1050.84}

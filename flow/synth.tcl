@@ -24,9 +24,9 @@ read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $design
 
 # Generic synthesis
-# Kogge-Stone carry units and Booth multipliers keep the datapath shallow,
-# and ABC runs once, on kit cells, below.
-synth -top $design -flatten -booth -noabc \
+# Kogge-Stone carry units keep the sums shallow. The multipliers are
+# Booth-recoded in the RTL, and ABC runs once, on kit cells, below.
+synth -top $design -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 
@@ -45,15 +45,17 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
 # Logic
-# The area script maps for delay on this kit: it gave faster logic than the
-# default one. The buffers it adds are removed again at the floorplan.
+# ABC maps for delay but neither buffers nor sizes up. Placement repairs
+# fanout and slew on real wires, and setup repair sizes up only the paths
+# that need it. Area-oriented scripts left the placed sums 1.1 to 2.5 ns
+# short (runs/recovery_synthesis.rst).
 set constraint_file $build/abc.constr
 set handle [open $constraint_file w]
 puts $handle "set_driving_cell [lindex $port_driver 0]"
 puts $handle "set_load 0.006"
 close $handle
 setundef -zero
-abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
+abc -script "+strash;dch;map -B 0.9;topo;stime -c" \
   -liberty $cell_lib {*}$dont_use_args -constr $constraint_file -D $synth_period_ps
 splitnets
 opt_clean -purge
