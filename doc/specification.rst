@@ -396,6 +396,24 @@ file side. ``hclk`` clocks the AHB register file, the fabric ends of the
 crossings and ``irq``. The two clocks are asynchronous. In ``shift`` mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
 
+The chip's share of each cycle at the ports is 3.8 ns on the reference
+stream, 3.0 ns on the weights stream and 9 ns on AHB-Lite and ``irq``, each
+way and the ready signals included, counted from the mean clock arrival at
+the block's registers. The integration notes give the measured slack at
+each port.
+
+Data transitions are limited to 0.75 ns at both levels and in every mode,
+a tenth of the core period. The kit's delay tables are characterized at
+input transitions of 0.019, 0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns,
+and its flops' setup tables at 0.019, 0.516, 1.263 and 2.507 ns. At 0.75 ns
+every lookup stays below the 1.263 ns point, where the tables are still
+closely spaced, and a stage's slew-driven delay stays a small share of the
+period. The Liberty limit of 2.507 ns alone let a single ``sg13g2_o21ai_1``
+take 1.248 ns at a slew of 1.527 ns in release 1.0. The limit applies to
+data paths of both clocks (``set_max_transition -data_path``). Clock paths
+keep the Liberty limit, and sign-off holds clock pins to 150 ps at the
+typical corner.
+
 5.2 Configuration transfer
 --------------------------
 
@@ -506,9 +524,14 @@ synthesis buffers) and the macro area.
 
 ::
 
-    width   = 3 * 416.64 + 2 * 25.0 + 2 * 10.0                = 1,320.00 um
-    core    = (485,495.3 + 247,442.5) / 0.53 / 1,310.40       = 1,058.40 um
-    height  = core + margins, rounded to a row                 = 1,065.96 um
+    width   = 3 * 416.64 + 2 * 25.0 + 2 * 10.0 = 1,319.92, up to a site (0.48)  = 1,320.00 um
+    core    = (475,586.9 + 247,442.5) / 0.53 / 1,310.40 = 1,041.06, up to a row    = 1,043.28 um
+    height  = core + 2 * 3.78 (margins)                                          = 1,050.84 um
+
+The synthesized cell area comes from the mapping of release 1.1, which
+adds no synthesis buffers and sizes nothing up. Release 1.0 mapped for
+delay with buffering and upsizing and had 485,495.3 um2, for a height of
+1,065.96 um.
 
 The south row holds ``u_psd``, ``u_pdiag`` and ``u_poff`` from west to east
 with their pins facing north. The north row holds ``u_wgt2`` and ``u_wgt1`` in
@@ -531,8 +554,8 @@ R180, ``u_trk3`` southeast MY).
 ::
 
     width   = 2 * 1,320.00 + 150.24 (vertical arm) + 2 * 15.36          = 2,820.96 um
-    height  = 22.68 (south channel) + 2 * 1,065.96 + 241.92 (arm) + 15.0 = 2,411.52 um
-    aspect  = 2,820.96 / 2,411.52                                       = 1.170
+    height  = 22.68 (south channel) + 2 * 1,050.84 + 241.92 (arm) + 15.0 = 2,381.28 um
+    aspect  = 2,820.96 / 2,381.28                                       = 1.185
 
 The arms are sized for routing. The tracker abstracts block Metal1 to
 TopMetal1, so every net between the spine's parts runs in the arms. By the
@@ -588,21 +611,26 @@ typ      1.957 to 2.305       1.286 to 1.622        0.348       5.1, 0.7
 fast     1.384 to 1.631       0.892 to 1.128        0.248       5.1, 0.7
 =======  ===================  ====================  ==========  ==========
 
-7.4 Frozen outline
-------------------
+7.4 Outline
+-----------
 
-The outlines below were frozen with the RTL. The tracker's follows from its
+The outlines below hold from release 1.1. The tracker's follows from its
 synthesized cell area at the starting utilization of 53% (section 7.1), and
 the die's from four trackers around the spine (section 7.2) at an aspect of
-1.170, within the limit of 1.4. The floorplan checks hold both levels to
-them.
+1.185, within the limit of 1.4. The floorplan checks hold both levels to
+them. Release 1.0 had 1,320.00 x 1,065.96 um and 2,820.96 x 2,411.52 um.
 
 ============  ======================  ======================  ==========
 Level         Die um                  Core um                 Aspect
 ============  ======================  ======================  ==========
-rls_tracker   1,320.00 x 1,065.96     1,310.40 x 1,058.40     1.238
-lovosice      2,820.96 x 2,411.52     2,790.24 x 2,373.84     1.170
+rls_tracker   1,320.00 x 1,050.84     1,310.40 x 1,043.28     1.256
+lovosice      2,820.96 x 2,381.28     2,790.24 x 2,343.60     1.185
 ============  ======================  ======================  ==========
+
+The tracker keeps its width of three SRAMs in a row. A tracker lower than
+869.40 um would take the die past the aspect limit with the present arms
+(865.62 um gives 1.403), so the SRAM rows would then have to be arranged
+differently.
 
 8. Power Grid
 =============

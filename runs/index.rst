@@ -55,6 +55,14 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 32    top         a8bbff6      global route      --        --       --        --        --     --              ``clean_signoff_fourth``
 33    tracker     e2577f0      sign-off, PASS    +0.036    0.000    +0.054    0         0      667,251         ``clean_signoff_fourth``
 33    top         e2577f0      sign-off, PASS    +0.134    0.000    +0.082    0         0      295,970         ``clean_signoff_fourth``
+34*   tracker     e1d0b84      ECO round         +0.120    0.000    +0.038    --        0      --              ``recovery_timing``
+35*   tracker     e1d0b84      placement         -2.969    -899.5   --        --        --     569,125         ``recovery_synthesis``
+36*   tracker     e1d0b84      placement         -1.191    -101.6   --        --        --     575,779         ``recovery_synthesis``
+37*   tracker     e1d0b84      synthesis         --        --       --        --        --     500,496         ``recovery_synthesis``
+38*   tracker     e1d0b84      placement         -0.309    -2.883   --        --        --     587,719         ``recovery_synthesis``
+39*   tracker     e1d0b84      placement         +0.108    0.000    --        --        --     598,273         ``recovery_synthesis``
+40*   tracker     e1d0b84      clock tree        +0.044    0.000    +0.077    --        --     640,640         ``recovery_clock``
+41*   tracker     e1d0b84      clock tree        +0.070    0.000    +0.077    --        --     664,686         ``recovery_clock``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -75,7 +83,12 @@ which was kept, and its top was given the whole sign-off in a scratch
 clone with run 30's tracker. Run 32, the fourth clean ``make signoff``, was
 stopped in the top's route stage. Run 33, the fifth, passed sign-off at
 both levels and every own check; it is the build of release 1.0. Its release bars and hand-off views, read back,
-are recorded in ``release_1_0``. Runs 18 and 21
+are recorded in ``release_1_0``. Runs 34 to 41 (marked with an asterisk)
+judged the area and power recovery of release 1.1 on the flow of commit
+e1d0b84 with the changes that their records give: run 34 replayed run 33's second ECO round
+by sizing alone, runs 35 to 39 mapped the tracker in five ways and placed
+it, and runs 40 and 41 built the tree of run 33's placed tracker with
+smaller buffers. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first

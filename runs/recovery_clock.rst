@@ -1,0 +1,61 @@
+.. ============================================================================
+.. recovery_clock.rst  Tracker clock tree buffers and shared ties
+.. ============================================================================
+
+=============================================
+Runs 40 and 41: Tree Buffers and Shared Ties
+=============================================
+
+1. Cause
+========
+
+The breakdown of run 33 (``breakdown_release_1_0``) found every buffer of
+the tracker's clock tree to be ``sg13g2_buf_16``: 1,415 cells, 54,900 um2
+and 10.79 mW, 38% of the tracker's power. The tree builder was offered
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16`` and reported::
+
+    [INFO CTS-0050] Root buffer is sg13g2_buf_16.
+    [INFO CTS-0051] Sink buffer is sg13g2_buf_16.
+    [INFO CTS-0049] Characterization buffer is sg13g2_buf_16.
+
+Each of the 61 gated clock nets gets a tree of its own, up to five levels
+deep, and 83 delay buffers balance them, all of the largest size. The same
+breakdown found one tie cell for each tied pin, 3,745 cells and 27,180
+um2, most of them on the reset pins of registers without reset.
+
+2. Runs
+=======
+
+Runs 40 and 41 rebuilt the clock tree of run 33's placed tracker
+(``6_place.odb``) with the stage script of commit e1d0b84 and other buffer
+lists. The area is that of the standard cells after the tree stage, and the
+clock figures are at the slow corner, with estimated wires.
+
+====  ====================================  ===========  ========  =======  =======  =======
+Run   Tree buffers, root, leaves            Area um2     Mean ns   Skew ns  Slew ns  Setup
+====  ====================================  ===========  ========  =======  =======  =======
+33    buf_4/8/16, buf_16, buf_16            665,861      2.658     0.372    0.255    +0.136
+40    buf_2/4/8, buf_8, buf_4               640,640      2.813     0.500    0.318    +0.044
+41    buf_4/8/16, buf_16, buf_4             664,686      2.784     0.520    0.255    +0.070
+====  ====================================  ===========  ========  =======  =======  =======
+
+Smaller leaves alone (run 41) saved 1,200 um2, because the builder still
+took ``sg13g2_buf_16`` for every level above them. Capping the list at
+``sg13g2_buf_8`` (run 40) saved 25,200 um2. Both raised the skew inside
+the tracker by about 0.13 ns at the slow corner, which the 0.7 ns limit
+across both levels allows (0.451 ns flat in run 33). Hold at the fast
+corner stayed at +0.077 ns.
+
+Sharing the ties within 20 um squares, up to the fanout limit of 8, merged
+276 of 395 ``sg13g2_tielo`` and 1,899 of 3,358 ``sg13g2_tiehi`` cells on the
+placed tracker of run 39's mapping, 15,800 um2.
+
+3. Fix
+======
+
+The tracker's tree takes ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, with an ``sg13g2_buf_8`` root and ``sg13g2_buf_4`` leaves
+(``flow/rls_tracker.tcl``). Global placement shares the ties at both levels
+(``flow/global_place.tcl``). The top's tree keeps its buffers. Its trunk runs
+about 2.6 mm from the corner pin, and smaller buffers there were not judged
+in a run.
