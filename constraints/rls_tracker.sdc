@@ -53,9 +53,14 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Data transitions
-# A tenth of the period keeps every data stage inside the delay tables'
-# dense range, below their 1.263 ns point.
+# A tenth of the core period keeps every data stage inside the delay
+# tables' dense range, below their 1.263 ns point. The flow's own mode also
+# sets it on the whole design, because the resizer repairs to design limits
+# and not to those of a clock's data paths. The clock tree stays far below.
 set_max_transition -data_path 0.75 [get_clocks core_clk]
+if {$mode eq "flow"} {
+  set_max_transition 0.75 [current_design]
+}
 
 # --------------------------------------------------------------------------
 #  Port budgets

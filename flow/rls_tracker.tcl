@@ -116,11 +116,13 @@ set hold_margin          0.08
 set hold_buffer_percent  10
 
 # SRAM clocks are balanced to the registers' mean arrival at the slow
-# corner with delay cells.
+# corner with delay cells. The smallest one keeps each step below the gap:
+# with sg13g2_dlygate4sd3_1 three SRAMs stayed 0.23 to 0.31 ns early behind
+# the smaller tree buffers, because one cell overshot further (run 42).
 set clock_buffer_pins    {A X}
 set sram_clock_buffer    sg13g2_buf_8
 set balance_corner       slow
-set delay_cell           sg13g2_dlygate4sd3_1
+set delay_cell           sg13g2_dlygate4sd1_1
 set delay_limit          12
 
 # --------------------------------------------------------------------------

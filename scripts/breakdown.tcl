@@ -95,13 +95,14 @@ set origin_order {
   {tie cells}             {port buffers}          {placement repair}
   {repair_design}         {repair_timing}         {hold repair}
   {clock tree}            {SRAM clock feed}       {antenna diodes}
-  {antenna splits}        {ECO slew buffers}      {other}
-  {SRAM macros}           {fill}
+  {antenna splits}        {ECO slew buffers}      {spare cells}
+  {other}                 {SRAM macros}           {fill}
 }
 
 proc origin_of {name master_name is_block} {
   if {$is_block} { return {SRAM macros} }
   if {$master_name in $::fill_cells} { return fill }
+  if {[info exists ::spare_prefix] && [string match ${::spare_prefix}* $name]} { return {spare cells} }
   if {$master_name eq [lindex $::diode_cell 0]} { return {antenna diodes} }
   if {$master_name in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} { return {tie cells} }
   if {[regexp {^_\d+_$} $name]} { return {synthesis logic} }
