@@ -191,6 +191,38 @@ the block's outermost straps, must therefore keep 5 um from them over any
 stretch longer than 50 um. The chip's own check must cover that boundary,
 because the block's check does not see chip shapes.
 
+3.5 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, so that a later functional fix
+can be made in metal alone. The clusters are placed after global placement
+on an even grid over the placeable core, which at the top level is the
+cross-shaped spine, and are legalized with the logic. Each cluster holds
+the cells below, about 1.5% of the level's cells.
+
+==================  =====  ==========================================
+Cell                Count  Use
+==================  =====  ==========================================
+sg13g2_inv_2        2      inversion, buffering
+sg13g2_nand2_2      2      logic
+sg13g2_nor2_2       2      logic
+sg13g2_mux2_1       1      select
+sg13g2_sdfrbpq_1    1      scan flop with reset
+sg13g2_buf_4        1      buffering, a long net
+sg13g2_tielo        3      ties of the cluster's inputs
+==================  =====  ==========================================
+
+Every input, the flop's clock and reset among them, is tied low, so the
+flop is held in reset with Q at 0, and every output is open. The gates are
+dont_touch, so timing repair neither removes nor resizes them. The flop is
+not, because a dont_touch flop stops the tree builder. A fix that uses the
+flop must connect its clock to a clock net of the level and its reset to
+that domain's reset. The instances and tie nets are named
+``spare_<cluster>_<cell>_<n>`` and ``spare_<cluster>_low_<n>``, and
+``build/<level>/reports/spares.rpt`` lists them by cell with their area. The
+spare flops are off the scan chains and unclocked, and the project's own
+checks except them by name.
+
 4. Power
 ========
 

@@ -63,6 +63,9 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 39*   tracker     e1d0b84      placement         +0.108    0.000    --        --        --     598,273         ``recovery_synthesis``
 40*   tracker     e1d0b84      clock tree        +0.044    0.000    +0.077    --        --     640,640         ``recovery_clock``
 41*   tracker     e1d0b84      clock tree        +0.070    0.000    +0.077    --        --     664,686         ``recovery_clock``
+42    tracker     2f5ca99      global route      +0.049    0.000    +0.050    0         --     632,878         ``recovery_timing``
+44*   tracker     2f5ca99      clock tree        +0.101    0.000    +0.080    --        --     631,270         ``recovery_clock``
+45*   tracker     2f5ca99      clock tree        +0.110    0.000    +0.081    --        --     643,140         ``recovery_clock``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -88,7 +91,12 @@ judged the area and power recovery of release 1.1 on the flow of commit
 e1d0b84 with the changes that their records give: run 34 replayed run 33's second ECO round
 by sizing alone, runs 35 to 39 mapped the tracker in five ways and placed
 it, and runs 40 and 41 built the tree of run 33's placed tracker with
-smaller buffers. Runs 18 and 21
+smaller buffers. Run 42, a clean ``make signoff`` of commit 2f5ca99, was
+stopped in the tracker's route stage, because its global-routed tracker
+kept 480 pins over the data transition limit and 0.670 ns of skew. Runs
+44 and 45 (marked with an asterisk) built the tree of run 42's placed
+tracker again with a finer SRAM delay cell. Run 43 is the clean ``make
+signoff`` of commit b9383b6. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first

@@ -50,11 +50,34 @@ Sharing the ties within 20 um squares, up to the fanout limit of 8, merged
 276 of 395 ``sg13g2_tielo`` and 1,899 of 3,358 ``sg13g2_tiehi`` cells on the
 placed tracker of run 39's mapping, 15,800 um2.
 
+The smaller tree also left three SRAM clocks early in run 42. Each is fed
+from the nearest ungated net and delayed to the registers' mean arrival
+one delay cell at a time, and a cell that overshoots by more than the gap
+comes out again. Behind the smaller buffers the gaps were 0.23 to 0.31 ns,
+and one ``sg13g2_dlygate4sd3_1`` overshot further, so ``u_psd``, ``u_poff``
+and ``u_pdiag`` stayed at 2.246 to 2.322 ns against 2.554 ns and set the
+tracker's skew to 0.567 ns at the tree stage. Runs 44 and 45 built the
+tree of run 42's placed tracker again with ``sg13g2_dlygate4sd1_1``.
+
+====  =============================================  ========  =======  ======
+Run   Tree                                           Area um2  Skew ns  Setup
+====  =============================================  ========  =======  ======
+42    buf_2/4/8, buf_8 root, ``dlygate4sd3_1``       630,989   0.567    +0.101
+44    as 42, ``dlygate4sd1_1``, ``-balance_levels``  631,270   0.490    +0.101
+45    buf_4/8, buf_16 root, ``dlygate4sd1_1``        643,140   0.464    +0.110
+====  =============================================  ========  =======  ======
+
+In run 44 the SRAMs landed within 0.03 ns of the target. Its registers
+spread exactly as in run 42 (2.324 to 2.815 ns), so ``-balance_levels``
+changed nothing and was not kept. Run 45's stronger tree took 0.026 ns off
+the skew for 11,900 um2.
+
 3. Fix
 ======
 
 The tracker's tree takes ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
-``sg13g2_buf_8``, with an ``sg13g2_buf_8`` root and ``sg13g2_buf_4`` leaves
+``sg13g2_buf_8``, with an ``sg13g2_buf_8`` root and ``sg13g2_buf_4`` leaves,
+and the SRAM clocks are balanced with ``sg13g2_dlygate4sd1_1``
 (``flow/rls_tracker.tcl``). Global placement shares the ties at both levels
 (``flow/global_place.tcl``). The top's tree keeps its buffers. Its trunk runs
 about 2.6 mm from the corner pin, and smaller buffers there were not judged

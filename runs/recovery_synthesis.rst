@@ -2,9 +2,9 @@
 .. recovery_synthesis.rst  Area-oriented mapping of the tracker
 .. ============================================================================
 
-==========================================
+===========================================
 Runs 35 to 39: Mapping the Tracker for Area
-==========================================
+===========================================
 
 1. Cause
 ========

@@ -61,3 +61,21 @@ Sizing alone (run 34)      +0.122       +0.120      0
   tree and global route, on the extraction's per-corner RC, and with a
   slew margin of 10%, which repairs to 0.68 ns.
 * The ECO repairs setup by sizing alone at both levels.
+
+4. Run 42
+=========
+
+Run 42, the first clean ``make signoff`` with these settings, was stopped
+after the tracker's global route. Its placement, tree and global route
+repaired no slew violation against the new limit, and the global-routed
+tracker kept 480 pins over 0.75 ns, up to 1.36 ns on clock-gate enables
+(``grt_electrical.rpt``)::
+
+    u_accum.u_den_gate.u_cell/GATE          0.75    1.36   -0.61 (VIOLATED)
+    [INFO RSZ-0036] Found 2 capacitance violations.
+    [INFO RSZ-0037] Found 44 long wires.
+
+``repair_design`` repairs to the design's and Liberty's limits but not to a
+clock's data-path limit, which only the timer reads. The SDC's flow mode
+now also sets the limit on the whole design, and sign-off's modes keep the
+data-path limit alone.
