@@ -3,8 +3,8 @@
 # ==========================================================================
 # The repairs before routing see estimated wires. This stage extracts the
 # routed layout at each repair corner with that corner's RC scale (slow
-# with maximum RC, fast with minimum RC), buffers input pins over their
-# slew limit, splits nets whose antenna violation the diodes did not mend,
+# with maximum RC, fast with minimum RC), sizes up the drivers of nets over
+# their slew limit, splits nets whose antenna violation the diodes did not mend,
 # repairs setup and then hold on those parasitics, and reroutes only the
 # nets whose pins changed. It runs until the slow setup slack and the fast
 # hold slack reach their margins with no slew, capacitance or antenna
@@ -73,33 +73,71 @@ proc worst_slacks {} {
 }
 
 # A routed wire can be much longer than the estimate that placement
-# repaired against. An input pin whose slew is over its limit on the
-# extraction gets a buffer beside it. repair_design is not used here,
-# because on extracted parasitics it found the violation and changed
-# nothing, and in a later round it stopped with RSZ-0074.
-proc buffer_slew_violators {round} {
+# repaired against, and a buffer beside a far load leaves that wire on the
+# driver (run 43). The driver of each net with a pin over its slew limit is
+# therefore sized up to the next drive of its cell, or, where it has none
+# or is a port, gets a buffer beside it that takes over the net's loads.
+# repair_design is not used here, because on extracted parasitics it found
+# the violation and changed nothing, and in a later round it stopped with
+# RSZ-0074.
+proc repair_slew_violators {round} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set names {}
+  set nets {}
   foreach line [split $text \n] {
-    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && $name ni $names} {
-      lappend names $name
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [get_ports -quiet $name]
     }
+    if {$pin eq "NULL" || ![llength $pin]} {
+      error "eco: slew violation at $name, which names no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      error "eco: slew violation at $name, which is on no net"
+    }
+    if {$net ni $nets} { lappend nets $net }
   }
   set count 0
-  foreach name $names {
-    set iterm [$::block findITerm $name]
-    if {$iterm eq "NULL" || [[$iterm getMTerm] getIoType] ne "INPUT"} {
-      puts "eco: slew violation at $name is not at an input pin, left to the report"
-      continue
+  foreach net $nets {
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} { set driver $pin }
     }
-    lassign [$iterm getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    # insert_buffer crashes without explicit names
-    insert_buffer -buffer_cell $::eco_buffer -load_pins [list [sta::find_pin $name]] -location $location \
-      -buffer_name eco${round}_slew_buffer_$count -net_name eco${round}_slew_net_$count
-    puts "eco: buffer before $name"
+    set larger ""
+    if {$driver ne ""} {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+        foreach next {2 4 8 16} {
+          if {$next <= $drive || "${stem}_$next" in $::dont_use} continue
+          if {[llength [get_lib_cells -quiet */${stem}_$next]]} {
+            set larger ${stem}_$next
+            break
+          }
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell $inst $larger
+      puts "eco: [get_full_name $inst] sized from $master to $larger for the slew of [get_full_name $net]"
+    } else {
+      set db_net [sta::sta_to_db_net $net]
+      if {$driver ne ""} {
+        lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+      } else {
+        set box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
+        set x [$box xCenter]
+        set y [$box yCenter]
+      }
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      # insert_buffer crashes without explicit names
+      insert_buffer -buffer_cell $::eco_buffer -net [$db_net getName] -location $location \
+        -buffer_name eco${round}_slew_buffer_$count -net_name eco${round}_slew_net_$count
+      puts "eco: buffer after the driver of [get_full_name $net]"
+    }
     incr count
   }
   return $count
@@ -154,7 +192,7 @@ while 1 {
   # timed with no wire. In run 33 the swaps of round 2 were predicted at
   # +0.140 ns and extracted at +0.036 ns.
   global_route -start_incremental
-  buffer_slew_violators $round
+  repair_slew_violators $round
   split_antenna_violators eco$round $violators
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap

@@ -158,14 +158,14 @@ set repair_rc_scale  {slow 1.0 typ 1.0 fast 1.0}
 # --------------------------------------------------------------------------
 # Repair on the routed database until the slow setup slack and the fast
 # hold slack, both on extracted RC, reach these margins, with every slew
-# and capacitance within its limit. An input pin over its slew limit gets
-# a buffer of the given cell beside it. The port budgets are taken at the
-# mean clock arrival. Sign-off of the top, on the tracker views, took it at
-# 3.365 ns (slow), flat timing of both levels at 3.459 ns (run 30), so an
-# input path that met by 0.053 ns at the top's sign-off missed flat by
-# 0.042 ns. The setup margin covers that difference: at 0.15 ns the ECO
-# took run 30's top from 0.107 to 0.188 ns, and flat timing then passed
-# in every mode and corner (run 31).
+# and capacitance within its limit. The driver of a net over its slew
+# limit is sized up, or gets a buffer of the given cell beside it. The port
+# budgets are taken at the mean clock arrival. Sign-off of the top, on the
+# tracker views, took it at 3.365 ns (slow), flat timing of both levels at
+# 3.459 ns (run 30), so an input path that met by 0.053 ns at the top's
+# sign-off missed flat by 0.042 ns. The setup margin covers that
+# difference: at 0.15 ns the ECO took run 30's top from 0.107 to 0.188 ns,
+# and flat timing then passed in every mode and corner (run 31).
 set eco_setup_margin 0.15
 set eco_hold_margin  0.03
 set eco_buffer       sg13g2_buf_4

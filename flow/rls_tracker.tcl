@@ -80,10 +80,11 @@ set place_corners    {slow}
 set place_density    0.62
 set timing_driven    1
 # Repair before routing keeps a setup margin on the extraction's RC, so
-# that the ECO on the routed wires stays a small cleanup. With the SDC's
-# data transition limit of 0.75 ns, a 10% slew margin repairs to 0.68 ns.
+# that the ECO on the routed wires stays a small cleanup. The slew margin
+# of 20% repairs to 0.6 ns against the limit of 0.75 ns, because routed
+# wires took repaired nets up to 32% past their estimate (run 43).
 set setup_margin     0.1
-set slew_margin      10
+set slew_margin      20
 set cap_margin       20
 set max_wire_length  500
 
@@ -151,8 +152,8 @@ set repair_rc_scale  $rc_scale
 # --------------------------------------------------------------------------
 # Repair on the routed database until the slow setup slack and the fast
 # hold slack, both on extracted RC, reach these margins, with every slew
-# and capacitance within its limit. An input pin over its slew limit gets
-# a buffer of the given cell beside it.
+# and capacitance within its limit. The driver of a net over its slew
+# limit is sized up, or gets a buffer of the given cell beside it.
 # Sizing aims 0.12 ns above zero (run 24). The loss after a round's
 # reroute came from pin swaps timed on stale parasitics, which the ECO no
 # longer makes (runs/recovery_timing.rst).
