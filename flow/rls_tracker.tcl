@@ -104,12 +104,12 @@ set spare_tie_fanout    8
 # at 8 sinks and the trunk is buffered every 100 um.
 set clock_script         flow/clock_trk.tcl
 set repair_corners       {slow fast}
-# The builder takes the largest buffer it is offered at every level. With
-# sg13g2_buf_16 in the list, the tree of release 1.0 took 54,900 um2 and
-# 10.8 mW, so the tree stops at sg13g2_buf_8 and the leaves at sg13g2_buf_4.
-set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer      sg13g2_buf_8
-set cts_sink_buffer      sg13g2_buf_4
+# Tree buffers as in release 1.0. The smaller ones of runs 40 to 43 left
+# 0.622 ns of skew inside the tracker, too close to the 0.7 ns limit
+# across both levels.
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer      sg13g2_buf_16
+set cts_sink_buffer      sg13g2_buf_16
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
