@@ -19,6 +19,8 @@ global_placement -skip_io -density $place_density
 # repair_tie_fanout gives every tied pin a cell of its own, one a flop for
 # the reset pins of registers without reset. Ties of one kind that lie in
 # the same square of tie_square um are merged, up to tie_fanout pins each.
+# A tie that drives a port keeps its own net, because destroying the net
+# would take the port with it (run 47 lost three constant AHB outputs).
 set dbu [$block getDbUnitsPerMicron]
 set square [expr {round($tie_square * $dbu)}]
 foreach tie [list $tie_low $tie_high] {
@@ -34,6 +36,7 @@ foreach tie [list $tie_low $tie_high] {
     set shared ""
     foreach inst $insts {
       set net [[$inst findITerm $port] getNet]
+      if {[llength [$net getBTerms]]} continue
       set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $port]]
       if {$shared eq "" || [llength [$shared getITerms]] - 1 + [llength $loads] > $tie_fanout} {
         set shared $net
