@@ -124,8 +124,9 @@ as related.
 3.1 Outline
 -----------
 
-The die outline is 2,820.96 x 2,411.52 um and was frozen with the RTL. Each
-tracker is 1,320.00 x 1,065.96 um. The trackers stand in a 2x2 array
+The die outline of release 1.0 is 2,820.96 x 2,411.52 um, and each
+tracker is 1,320.00 x 1,065.96 um. The flow of release 1.1, not yet
+released, derives 2,820.96 x 2,381.28 um and 1,320.00 x 1,050.84 um. The trackers stand in a 2x2 array
 (``u_trk0`` southwest R0, ``u_trk1`` northwest MX, ``u_trk2`` northeast R180,
 ``u_trk3`` southeast MY) around a vertical arm 150.24 um wide and a
 horizontal arm 241.92 um high. A channel without rows runs along the south
@@ -194,8 +195,8 @@ because the block's check does not see chip shapes.
 3.5 Spare cells
 ---------------
 
-Both levels carry clusters of spare cells, so that a later functional fix
-can be made in metal alone. The clusters are placed after global placement
+From release 1.1, both levels carry clusters of spare cells, so that a
+later functional fix can be made in metal alone. Release 1.0 has none. The clusters are placed after global placement
 on an even grid over the placeable core, which at the top level is the
 cross-shaped spine, and are legalized with the logic. Each cluster holds
 the cells below, about 1.5% of the level's cells.

@@ -598,17 +598,18 @@ The spine registers are delayed to the tracker registers' mean arrival, read
 from the tracker's Liberty view. The insertion delay from the corner pin to
 every flop and macro must stay within 5.1 ns and the skew within 0.7 ns.
 
-The table below gives the measured split at each corner, from flat timing of
-both routed levels (run 13). The trunk, root and branch take about 1.0 ns at
-the slow corner and the tracker's own tree 2.1 to 2.6 ns, so the latest SRAM
-clock pin sees 3.67 ns.
+The table below gives the measured split at each corner, from flat timing
+in func mode of run 47's tracker under run 48's top. The trunk, root and
+branch take about 1.0 ns at the slow corner and the tracker's own tree
+2.26 to 2.52 ns, so the latest sink sees 3.65 ns. Run 13 had 3.129 to
+3.674 ns and a skew of 0.544 ns at the slow corner.
 
 =======  ===================  ====================  ==========  ==========
 Corner   Insertion, all ns    Inside a tracker ns   Skew ns     Limit ns
 =======  ===================  ====================  ==========  ==========
-slow     3.129 to 3.674       2.096 to 2.627        0.544       5.1, 0.7
-typ      1.957 to 2.305       1.286 to 1.622        0.348       5.1, 0.7
-fast     1.384 to 1.631       0.892 to 1.128        0.248       5.1, 0.7
+slow     3.281 to 3.645       2.256 to 2.524        0.364       5.1, 0.7
+typ      2.044 to 2.268       1.395 to 1.562        0.223       5.1, 0.7
+fast     1.424 to 1.597       0.974 to 1.091        0.172       5.1, 0.7
 =======  ===================  ====================  ==========  ==========
 
 7.4 Outline

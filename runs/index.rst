@@ -66,6 +66,11 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 42    tracker     2f5ca99      global route      +0.049    0.000    +0.050    0         --     632,878         ``recovery_timing``
 44*   tracker     2f5ca99      clock tree        +0.101    0.000    +0.080    --        --     631,270         ``recovery_clock``
 45*   tracker     2f5ca99      clock tree        +0.110    0.000    +0.081    --        --     643,140         ``recovery_clock``
+43    tracker     b9383b6      sign-off, FAIL    +0.130    0.000    +0.064    0         0      641,170         ``clean_signoff_sixth``
+46    tracker     6b1cf03      sign-off, FAIL    +0.158    0.000    +0.050    0         --     641,278         ``clean_signoff_sixth``
+47    tracker     7b6f280      sign-off, PASS    +0.147    0.000    +0.049    0         0      666,518         ``clean_signoff_sixth``
+47    top         7b6f280      sign-off, FAIL    +0.138    0.000    +0.089    0         0      293,855         ``clean_signoff_sixth``
+48*   top         729c12f      sign-off, FAIL    +0.148    0.000    +0.077    0         0      293,443         ``clean_signoff_sixth``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -95,8 +100,12 @@ smaller buffers. Run 42, a clean ``make signoff`` of commit 2f5ca99, was
 stopped in the tracker's route stage, because its global-routed tracker
 kept 480 pins over the data transition limit and 0.670 ns of skew. Runs
 44 and 45 (marked with an asterisk) built the tree of run 42's placed
-tracker again with a finer SRAM delay cell. Run 43 is the clean ``make
-signoff`` of commit b9383b6. Runs 18 and 21
+tracker again with a finer SRAM delay cell. Run 43 was a clean ``make
+signoff`` of commit b9383b6, stopped in the top's route stage. Runs 46 and
+47 were clean ``make signoff`` runs side by side, run 46 stopped after its
+tracker's sign-off. Run 48 (marked with an asterisk) rebuilt only the top,
+with commit 729c12f, on run 47's tracker in a scratch copy of run 47's
+build. The cell areas of runs 42 to 48 include the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first

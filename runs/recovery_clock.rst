@@ -75,10 +75,18 @@ the skew for 11,900 um2.
 3. Fix
 ======
 
-The tracker's tree takes ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
-``sg13g2_buf_8``, with an ``sg13g2_buf_8`` root and ``sg13g2_buf_4`` leaves,
-and the SRAM clocks are balanced with ``sg13g2_dlygate4sd1_1``
-(``flow/rls_tracker.tcl``). Global placement shares the ties at both levels
-(``flow/global_place.tcl``). The top's tree keeps its buffers. Its trunk runs
-about 2.6 mm from the corner pin, and smaller buffers there were not judged
-in a run.
+Global placement shares the ties at both levels
+(``flow/global_place.tcl``), and the SRAM clocks are balanced with
+``sg13g2_dlygate4sd1_1`` (``flow/rls_tracker.tcl``).
+
+The smaller tree was not kept. In run 46, a clean build with it, the
+tracker drew 6.79 mW in its clock tree and gates against 11.09 mW in run
+33, and 25.25 mW in all, but two clock pins behind ``sg13g2_buf_4`` leaves
+switched in 155.76 ps at the typical corner, over sign-off's 150 ps, and
+the skew inside the tracker reached 0.629 ns at the slow corner
+(``clean_signoff_sixth``). Release 1.1 keeps release 1.0's tree buffers
+(``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with
+``sg13g2_buf_16`` root and leaves). A tree that meets both needs leaves
+strong enough for 150 ps at the typical corner and a balance of the gated
+branches that the tree builder did not give with small buffers. That was
+not tried. The top's tree keeps its buffers too.

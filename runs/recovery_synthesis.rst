@@ -23,7 +23,8 @@ run 33 at the slow corner.
 
 Runs 35 to 39 used the flow of commit e1d0b84 with the data transition
 limit of 0.75 ns, a setup margin of 0.1 ns and a slew margin of 10% before
-routing, the settings that release 1.1 keeps (``recovery_timing``). Each
+routing (``recovery_timing``); the flow later raised the slew margin to
+20%. Each
 changed only the synthesis script. Run 37 stopped at synthesis. The cell
 area is that of the floorplan, after ABC's buffers are removed, and the
 placed area that of the ``place`` stage. Neither includes the SRAMs.

@@ -59,7 +59,8 @@ Sizing alone (run 34)      +0.122       +0.120      0
   (section 5.1 of the specification). Clock paths keep the Liberty limit.
 * The tracker repairs with a setup margin of 0.1 ns in placement, clock
   tree and global route, on the extraction's per-corner RC, and with a
-  slew margin of 10%, which repairs to 0.68 ns.
+  slew margin of 20%, which repairs to 0.6 ns. Run 43 used 10%, and its
+  routed wires took repaired nets up to 32% past their estimate.
 * The ECO repairs setup by sizing alone at both levels.
 
 4. Run 42
@@ -78,4 +79,6 @@ tracker kept 480 pins over 0.75 ns, up to 1.36 ns on clock-gate enables
 ``repair_design`` repairs to the design's and Liberty's limits but not to a
 clock's data-path limit, which only the timer reads. The SDC's flow mode
 now also sets the limit on the whole design, and sign-off's modes keep the
-data-path limit alone.
+data-path limit alone. In run 43 the ECO then left ten pins over the
+limit, because it buffered each far load and left the long wire on a weak
+driver; it now sizes the driver up (``clean_signoff_sixth``).
