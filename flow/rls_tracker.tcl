@@ -157,8 +157,11 @@ set repair_rc_scale  $rc_scale
 # Sizing aims 0.12 ns above zero (run 24). The loss after a round's
 # reroute came from pin swaps timed on stale parasitics, which the ECO no
 # longer makes (runs/recovery_timing.rst).
+# Hold is repaired to 0.06 ns. At 0.03 ns the ECO of run 47 stopped at
+# +0.035 ns on the flow mode's paths and repaired none, and sign-off read
+# +0.049 ns at the fast corner, 5 ps under release 1.0's +0.054 ns.
 set eco_setup_margin 0.12
-set eco_hold_margin  0.03
+set eco_hold_margin  0.06
 set eco_buffer       sg13g2_buf_4
 set eco_rounds       2
 
