@@ -71,6 +71,11 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 47    tracker     7b6f280      sign-off, PASS    +0.147    0.000    +0.049    0         0      666,518         ``clean_signoff_sixth``
 47    top         7b6f280      sign-off, FAIL    +0.138    0.000    +0.089    0         0      293,855         ``clean_signoff_sixth``
 48*   top         729c12f      sign-off, FAIL    +0.148    0.000    +0.077    0         0      293,443         ``clean_signoff_sixth``
+49    tracker     e7cb3e9      sign-off, PASS    +0.192    0.000    +0.056    0         0      669,425         ``clean_signoff_seventh``
+49    top         e7cb3e9      sign-off, PASS    +0.129    0.000    +0.077    0         0      292,680         ``clean_signoff_seventh``
+50    tracker     a7e6049      sign-off, PASS    +0.192    0.000    +0.070    0         0      669,490         ``clean_signoff_seventh``
+50    top         a7e6049      sign-off, PASS    +0.256    0.000    +0.092    0         0      292,621         ``clean_signoff_seventh``
+51*   tracker     a7e6049      sign-off, PASS    +0.135    0.000    +0.076    0         0      654,948         ``clean_signoff_seventh``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -105,7 +110,12 @@ signoff`` of commit b9383b6, stopped in the top's route stage. Runs 46 and
 47 were clean ``make signoff`` runs side by side, run 46 stopped after its
 tracker's sign-off. Run 48 (marked with an asterisk) rebuilt only the top,
 with commit 729c12f, on run 47's tracker in a scratch copy of run 47's
-build. The cell areas of runs 42 to 48 include the spare cells. Runs 18 and 21
+build. Runs 49 and 50 were clean ``make signoff`` runs side by side, both
+of which passed sign-off at both levels and every own check; run 50 is the
+build of release 1.1. Run 51 (marked with an asterisk) built and signed off
+the tracker alone from a fresh clone of commit a7e6049 with the smaller
+tree buffers that its record gives. The cell areas of runs 42 to 51 include
+the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
@@ -117,8 +127,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of run 33. ``rls_tracker_route.png`` shows the
-routed tracker of run 33 and ``lovosice_route.png`` the routed top of run 33,
+show the placed levels of run 50. ``rls_tracker_route.png`` shows the
+routed tracker of run 50 and ``lovosice_route.png`` the routed top of run 50,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows
