@@ -68,7 +68,7 @@ The table lists every finding, its severity and its cover.
      - ``rx_ready`` output path said to miss its budget
      - not a fault
      - Port budgets count from the mean clock arrival; ``rx_ready`` is driven from a flop of the west skid buffer
-     - routed top of run 13: ``rx_ready`` +2.11 ns at slow (``runs/top_signoff_pass.rst``)
+     - routed top of run 50, release 1.1: ``rx_ready`` +1.98 ns at slow (``runs/release_1_1.rst``); run 13 had +2.11 ns (``runs/top_signoff_pass.rst``)
    * - R9
      - ``MUL_COUNT`` chosen to reach the cell estimate gives a 6-cycle interval
      - minor, not changed
@@ -126,17 +126,17 @@ record of the change. The table lists its findings and their cover.
      - ``rx_ready``, launched by a spine flop balanced to the trackers' mean arrival, was said to miss its 3.8 ns output budget by 0.31 to 0.45 ns
      - not a fault
      - The case took the budget from an ideal clock at the corner pin. Port budgets count from the mean clock arrival at the registers, so the flop's latency is not charged to the port
-     - routed top of run 13: ``rx_ready`` +2.11 ns at slow, and sign-off port budgets and slack at every mode and corner
+     - routed top of run 50, release 1.1: ``rx_ready`` +1.98 ns at slow (``runs/release_1_1.rst``), and sign-off port budgets and slack at every mode and corner
    * - W2
      - ``wt_valid`` and ``wt_data`` were said to miss their 3.0 ns output budget for a trunk latency above 1.8 ns
      - not a fault
      - As for W1
-     - routed top of run 13: ``wt_data`` +2.46 ns at slow
+     - routed top of run 50, release 1.1: ``wt_data`` +2.54 ns at slow (``runs/release_1_1.rst``)
    * - W3
      - ``wt_ready`` was said to miss hold at the slow corner if one delay served as minimum and maximum
      - not a fault
      - The constraints give every input a minimum delay of 0 ns, and hold is checked at the slow and fast corners
-     - routed top of run 13: ``wt_ready`` hold +0.23 ns at fast and +0.75 ns at slow
+     - routed top of run 50, release 1.1: ``wt_ready`` hold +0.25 ns at fast and +0.76 ns at slow (``runs/release_1_1.rst``)
    * - W4
      - The specification explained the 270 nets south of the centre as configuration and status words, which never cross south of the centre
      - minor
@@ -146,7 +146,7 @@ record of the change. The table lists its findings and their cover.
      - Section 7.3 gave only the limits, and the trunk of 13 buffers costs more than the plan's 1.0 ns
      - minor
      - Section 7.3 gives the measured split of the insertion delay between trunk, branch and tracker
-     - flat timing of both routed levels, run 13 (section 7.3)
+     - flat timing of both routed levels, run 50 (section 7.3)
 
 4. Review of the Release 1.1 Outline
 ====================================
@@ -171,22 +171,22 @@ height. The table lists the findings and their cover.
      - The width sum 3 x 416.64 + 2 x 25.0 + 2 x 10.0 gives 1,319.92 um and the core formula 1,041.06 um, not the 1,320.00 and 1,043.28 um stated, because the rounding to a site and a row was not written
      - minor
      - Section 7.1 writes both roundings
-     - floorplan outline report and floorplan check of run 47
+     - floorplan outline report and floorplan check of runs 47 and 50
    * - O2
      - Section 7.4 put the aspect limit at a tracker of about 865 um, but 865.62 um gives a die aspect of 1.403
      - minor
      - Section 7.4 gives 869.40 um, the lowest row count that keeps the die within 1.4
-     - aspect in the top's floorplan check of run 47 (1.185)
+     - aspect in the top's floorplan check of runs 47 and 50 (1.185)
    * - O3
      - The rule of section 7.2 (2.27 usable tracks per um at 85% use) sizes the north cut of the vertical arm at 124 um for 240 nets, and at 151 um for the 291 nets measured on the first placed top, above its 150.24 um
      - minor
      - The arm is sized by the global router's result, not by the rule alone, and the rule is an estimate. The arm keeps 150.24 um
-     - the top's global route of run 47 with no overflow
+     - the top's global route of runs 47 and 50 with no overflow
    * - O4
      - The horizontal arm's budget cannot be closed from the stated figures: 540 to 610 nets along it against 549 tracks at the only density given
      - minor
      - As for O3. The horizontal arm keeps 241.92 um, the narrowest at which global route converged
-     - the top's global route of run 47 with no overflow
+     - the top's global route of runs 47 and 50 with no overflow
    * - O5
      - The plan's floorplan figures (tracker 850 to 950 um high, 60 um vertical arm, 120 um horizontal arm, 20 um south channel) break its own aspect limit and track budget
      - minor
@@ -195,15 +195,15 @@ height. The table lists the findings and their cover.
    * - O6
      - The clock figures of section 7.3 came from an earlier outline. The new outline shortens the trunk's vertical leg by 15.12 um and every path inside a tracker by up to 15 um, so insertion can only fall and skew is unchanged
      - not a fault
-     - Section 7.3 takes its figures from flat timing of runs 47 and 48
-     - flat timing of run 47's tracker under run 48's top: insertion 3.281 to 3.645 ns and skew 0.364 ns at the slow corner
+     - Section 7.3 takes its figures from flat timing of run 50, the build of release 1.1
+     - flat timing of run 50: insertion 3.160 to 3.549 ns and skew 0.389 ns at the slow corner
    * - O7
      - The specification did not state the port budgets (3.8 ns, 3.0 ns, 9 ns)
      - minor
      - Section 5.1 states them
-     - sign-off port budgets of run 48
+     - sign-off port budgets of runs 48 and 50
    * - O8
      - If placement repair brought the tracker's cell area back to release 1.0's 485,495 um2, the new core would start at 53.6%
      - not a fault
      - The limit is a starting utilization, taken from the synthesized netlist as section 7.1 states
-     - floorplan outline report of run 47 (52.9% at start)
+     - floorplan outline report of runs 47 and 50 (52.9% at start)

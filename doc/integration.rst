@@ -29,14 +29,14 @@ The main figures of the block are below.
 =====================================  ======================================
 Item                                   Value
 =====================================  ======================================
-Die                                    2,820.96 x 2,411.52 um, aspect 1.170
-Placed cells                           14,104 in the spine, 48,704 in each
-                                       tracker (run 33)
+Die                                    2,820.96 x 2,381.28 um, aspect 1.185
+Placed cells                           13,266 in the spine, 48,402 in each
+                                       tracker, spare cells aside (run 50)
 SRAMs                                  20 RM_IHPSG13_1P_256x32_c2_bm_bist,
                                        none in the spine
 Supply                                 one domain, VDD and VSS, 1.20 V
                                        nominal
-Power, sign-off workload               128.7 mW (run 33, estimate)
+Power, sign-off workload               134.1 mW (run 50, estimate)
 Clocks                                 ``core_clk`` 7.5 ns, ``hclk`` 20 ns,
                                        both 40 ns in scan shift
 =====================================  ======================================
@@ -124,9 +124,9 @@ as related.
 3.1 Outline
 -----------
 
-The die outline of release 1.0 is 2,820.96 x 2,411.52 um, and each
-tracker is 1,320.00 x 1,065.96 um. The flow of release 1.1, not yet
-released, derives 2,820.96 x 2,381.28 um and 1,320.00 x 1,050.84 um. The trackers stand in a 2x2 array
+The die outline of release 1.1 is 2,820.96 x 2,381.28 um, and each
+tracker is 1,320.00 x 1,050.84 um. Release 1.0 had 2,820.96 x 2,411.52 um
+and 1,320.00 x 1,065.96 um. The trackers stand in a 2x2 array
 (``u_trk0`` southwest R0, ``u_trk1`` northwest MX, ``u_trk2`` northeast R180,
 ``u_trk3`` southeast MY) around a vertical arm 150.24 um wide and a
 horizontal arm 241.92 um high. A channel without rows runs along the south
@@ -143,8 +143,8 @@ The LEF gives each pin's place and layer.
 ==========  ===========================================  ========================  ===============
 Edge        Ports                                        Span um                   Layers
 ==========  ===========================================  ========================  ===============
-West        ``rx_valid``, ``rx_ready``, ``rx_data``      1,088.64 to 1,330.56      Metal3, Metal5
-East        ``wt_valid``, ``wt_ready``, ``wt_data``      1,088.64 to 1,330.56      Metal3, Metal5
+West        ``rx_valid``, ``rx_ready``, ``rx_data``      1,073.52 to 1,315.44      Metal3, Metal5
+East        ``wt_valid``, ``wt_ready``, ``wt_data``      1,073.52 to 1,315.44      Metal3, Metal5
 North       ``hclk``, ``hresetn``, ``ahb_*``, ``irq``    1,295.36 to 1,525.60      Metal2, Metal4
 South       ``core_rst_n``, ``scan_en``,                 1,335.36 to 1,485.60      Metal2, Metal4
             ``test_mode``, ``scan_in``, ``scan_out``
@@ -185,7 +185,7 @@ TopMetal2   signals, supply straps (4.0 um every       --
 The kit's rule TM2.bR requires 5 um between two TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um. Every
 TopMetal2 line of the block is at most 4.0 um wide, so the rule does not
-apply inside it, and the block's own check found no violation (run 33). The
+apply inside it, and the block's own check found no violation (run 50). The
 rule does apply between a chip line wider than 5 um and a block line beside
 it. A wide chip strap that runs along the north or south edge, parallel to
 the block's outermost straps, must therefore keep 5 um from them over any
@@ -250,17 +250,17 @@ chip's drop from its supply to the straps is not counted in it.
 The figures below compare the limit with the measured drop of both levels
 added. The added drop was measured at the typical corner with the
 workload's power, estimated high at 58 mW a tracker against the sign-off's
-29 mW, so it is an estimate.
+30 mW, so it is an estimate.
 
 ======  ====================  ===============================  ================
-Rail    Limit, tracker + top  Both levels added (run 33)       Left within 3%
+Rail    Limit, tracker + top  Both levels added (run 50)       Left within 3%
 ======  ====================  ===============================  ================
-VDD     2.0% + 1.0%           0.173% (estimate)                2.827%
-VSS     2.0% + 1.0%           0.178% (estimate)                2.822%
+VDD     2.0% + 1.0%           0.330% (estimate)                2.670%
+VSS     2.0% + 1.0%           0.180% (estimate)                2.820%
 ======  ====================  ===============================  ================
 
-Sign-off, which feeds each level at its own supply pins, measured 0.051% in
-the tracker and 0.042% at the top (run 33). If the chip counts its
+Sign-off, which feeds each level at its own supply pins, measured 0.097% in
+the tracker and 0.053% at the top (run 50). If the chip counts its
 own grid against the same 3% per rail, its share is at most the last column.
 A chip grid that feeds the straps only at their east and west ends adds a
 drop along each 2,821 um strap that these figures do not include.
@@ -281,24 +281,25 @@ clock pins with its registers. The chip's clock generator must drive the pin
 as the sign-off assumed (section 3.2) or the insertion delay changes.
 
 The insertion delay from the pin to every flop and SRAM clock pin, and the
-skew, were measured by flat timing of both routed levels (run 33). They are
+skew, were measured by flat timing of both routed levels (run 50). They are
 given below with the specification's limits of 5.1 ns and 0.7 ns, beside
 the mean arrival inside a tracker from its clock pin, which the tracker's
-sign-off measured (run 33).
+sign-off measured (run 50).
 
 =======  ==============================  ===========  ==============================
 Corner   Insertion, whole block ns       Skew ns      Mean arrival in a tracker ns
 =======  ==============================  ===========  ==============================
-slow     3.198 to 3.649                  0.451        2.344
-typ      1.998 to 2.291                  0.293        1.490
-fast     1.383 to 1.627                  0.244        1.014
+slow     3.160 to 3.549                  0.389        2.257
+typ      1.982 to 2.238                  0.256        1.431
+fast     1.402 to 1.607                  0.205        0.974
 =======  ==============================  ===========  ==============================
 
-The latest pins are SRAM clock pins. ``hclk`` enters on
+The latest pins are flops of a tracker's operand multiplexer and
+multipliers, and the earliest flops of a tracker's input stage. ``hclk`` enters on
 the north edge and clocks the register file, the fabric ends of the
 crossings and ``irq`` (560 flops), with a tree of its own in the north half
-of the vertical arm. Its insertion delay at the slow corner is 1.201 to
-1.420 ns, with a skew of 0.218 ns (flat timing, run 33).
+of the vertical arm. Its insertion delay at the slow corner is 1.377 to
+1.459 ns, with a skew of 0.082 ns (flat timing, run 50).
 
 5.2 Port budgets
 ----------------
@@ -337,24 +338,24 @@ Ports                                               Clock      Dir.      Chip sh
 ``core_rst_n`` is asserted asynchronously. Its path to the reset
 synchronizer is bounded to 7.5 ns without clock latency and has no hold
 check. In shift mode the scan and test ports keep the shares above at the
-40 ns period. Read from the hand-off views of release 1.0 in func mode,
-with the trackers through their Liberty views (run 33, estimates), the
+40 ns period. Read from the hand-off views of release 1.1 in func mode,
+with the trackers through their Liberty views (run 50, estimates), the
 stream ports left the setup slack below at the slow corner and the hold
-slack below at the fast corner (``runs/release_1_0.rst``).
+slack below at the fast corner (``runs/release_1_1.rst``).
 
 =============================  ================  ================
 Ports                          Setup, slow ns    Hold, fast ns
 =============================  ================  ================
-``rx_data``                    +0.134            +0.097
-``rx_valid``                   +0.255            +0.433
-``wt_ready``                   +1.640            +0.264
-``rx_ready``                   +2.106            --
-``wt_valid``                   +2.810            --
-``wt_data``                    +2.611            --
+``rx_data``                    +0.258            +0.102
+``rx_valid``                   +0.535            +0.378
+``wt_ready``                   +1.592            +0.246
+``rx_ready``                   +1.980            --
+``wt_valid``                   +2.885            --
+``wt_data``                    +2.544            --
 =============================  ================  ================
 
 ``rx_data`` is the tightest port: with the chip's share of 3.8 ns, the
-block's path from it meets setup with 0.134 ns to spare at the slow corner
+block's path from it meets setup with 0.258 ns to spare at the slow corner
 on the tracker views.
 
 6. Resets
@@ -410,8 +411,8 @@ while ``scan_en`` or ``test_mode`` is high. Core chain i runs from
 ``scan_out[i]``. Chain 8 holds the ``hclk`` flops alone. No chain ends on a
 synchronizer's first stage.
 
-The chains of the netlists of run 33, as the project's scan shift
-simulation traced them, are below.
+The chains of the netlists of run 50, as the project's scan shift
+simulation traced them, are below. The spare flops are on no chain.
 
 =======  ==========  =========================================  =======
 Chain    Clock       Flops in order                             Length
@@ -454,27 +455,31 @@ shorter than 40 ns.
 8.1 Sign-off
 ------------
 
-The results that bear on integration are below. They come from run 33, the
-clean ``make signoff`` of release 1.0 (``runs/clean_signoff_fourth.rst``
-and ``runs/release_1_0.rst``).
+The results that bear on integration are below. They come from run 50, the
+clean ``make signoff`` of release 1.1 (``runs/clean_signoff_seventh.rst``
+and ``runs/release_1_1.rst``).
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
-Sign-off of ``rls_tracker``                 PASS, 29 checks        run 33
-Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 33
-Release bars, ``rls_tracker``               PASS, 30 checks        run 33
-Release bars, ``lovosice``                  PASS, 31 checks        run 33
-Tracker setup (slow), hold (fast)           +0.036 ns, +0.054 ns   run 33
-Top setup (slow), hold (fast), tracker      +0.134 ns, +0.082 ns   run 33
+Sign-off of ``rls_tracker``                 PASS, 28 checks        run 50
+Sign-off of ``lovosice``, tracker views     PASS, 29 checks        run 50
+Release bars, ``rls_tracker``               PASS, 30 checks        run 50
+Release bars, ``lovosice``                  PASS, 31 checks        run 50
+Tracker setup (slow), hold (fast)           +0.192 ns, +0.070 ns   run 50
+Top setup (slow), hold (fast), tracker      +0.256 ns, +0.092 ns   run 50
 views                                       (estimate)
-Flat timing, both levels, func, slow        +0.036 ns setup        run 33
-Flat timing, both levels, shift, slow       +2.084 ns setup        run 33
-Flat hold, both levels, every corner        +0.054 ns              run 33
-DRC, LVS and antennas with the kit's decks  clean                  run 33
-TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 33
-Scan shift through every chain              9 of 9 chains pass     run 33
+Flat timing, both levels, func, slow        +0.192 ns setup        run 50
+Flat timing, both levels, shift, slow       +2.027 ns setup        run 50
+Flat hold, both levels, every corner        +0.073 ns              run 50
+DRC, LVS and antennas with the kit's decks  clean                  run 50
+TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 50
+Scan shift through every chain              9 of 9 chains pass     run 50
 ==========================================  =====================  ==========
+
+The sign-off runs of run 50 had no locked copy of the specification's
+limits beside them, so their ``lock`` check was not applicable; the
+release bars ran it and passed.
 
 The top's own sign-off reads the trackers through their Liberty abstracts,
 which is why its setup figure is an estimate. The chip should time the
@@ -483,8 +488,8 @@ budgets (section 5.2) are taken at the mean clock arrival, which flat
 timing finds about 0.1 ns later than the top's sign-off on the tracker
 views (``wt_data[51]_reg`` at 3.365 ns against a register inside
 ``u_trk1`` at 3.459 ns in run 30). The top's repair therefore keeps 0.15 ns
-of setup margin, and flat timing of run 33 passed with the tracker's own
-path as the worst (+0.036 ns).
+of setup margin, and flat timing of run 50 passed with the tracker's own
+path as the worst (+0.192 ns).
 
 8.2 Not checked
 ---------------
@@ -493,7 +498,7 @@ The following were not checked by sign-off or by the project's own scripts:
 
 * the change of ``scan_en`` between shift and capture, capture with
   ``test_mode`` high, and hold between the two clock domains during capture,
-* chip LVS of the power-aware netlists; the views of release 1.0 were only
+* chip LVS of the power-aware netlists; the views of release 1.1 were only
   read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
   netlists, SPEF and SDC with no error or unmatched name) and the merged GDS
   in KLayout (no missing cell),
@@ -504,7 +509,7 @@ The following were not checked by sign-off or by the project's own scripts:
   outline,
 * two gates inside ``rls_tracker`` that a stricter reading of the kit's
   antenna deck, which gives no credit to a diode that only a higher metal
-  joins and sums the ratios of all metals up to each layer, marks at 209
-  (Metal1 to Metal4) and 217 (Metal1 to Metal5) against 200 in the top GDS
-  of run 33 (``runs/release_1_0.rst``). They were not repaired. The kit's
+  joins and sums the ratios of all metals up to each layer, marks at
+  summed ratios of 209.5 and 209.2 against 200 in the top GDS of run 50
+  (``runs/release_1_1.rst``). They were not repaired. The kit's
   antenna deck that sign-off runs passes both levels.

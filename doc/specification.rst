@@ -599,17 +599,19 @@ from the tracker's Liberty view. The insertion delay from the corner pin to
 every flop and macro must stay within 5.1 ns and the skew within 0.7 ns.
 
 The table below gives the measured split at each corner, from flat timing
-in func mode of run 47's tracker under run 48's top. The trunk, root and
-branch take about 1.0 ns at the slow corner and the tracker's own tree
-2.26 to 2.52 ns, so the latest sink sees 3.65 ns. Run 13 had 3.129 to
-3.674 ns and a skew of 0.544 ns at the slow corner.
+in func mode of run 50, the build of release 1.1, with the range inside a
+tracker from its own final clock report. The trunk, root and branch take
+about 1.05 ns at the slow corner and the tracker's own tree 2.14 to
+2.50 ns, so the latest sink sees 3.55 ns. Release 1.0 (run 33) had 3.198 to
+3.649 ns and a skew of 0.451 ns at the slow corner, and run 13 3.129 to
+3.674 ns and 0.544 ns.
 
 =======  ===================  ====================  ==========  ==========
 Corner   Insertion, all ns    Inside a tracker ns   Skew ns     Limit ns
 =======  ===================  ====================  ==========  ==========
-slow     3.281 to 3.645       2.256 to 2.524        0.364       5.1, 0.7
-typ      2.044 to 2.268       1.395 to 1.562        0.223       5.1, 0.7
-fast     1.424 to 1.597       0.974 to 1.091        0.172       5.1, 0.7
+slow     3.160 to 3.549       2.136 to 2.496        0.389       5.1, 0.7
+typ      1.982 to 2.238       1.317 to 1.547        0.256       5.1, 0.7
+fast     1.402 to 1.607       0.916 to 1.096        0.205       5.1, 0.7
 =======  ===================  ====================  ==========  ==========
 
 7.4 Outline

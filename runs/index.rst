@@ -112,7 +112,8 @@ tracker's sign-off. Run 48 (marked with an asterisk) rebuilt only the top,
 with commit 729c12f, on run 47's tracker in a scratch copy of run 47's
 build. Runs 49 and 50 were clean ``make signoff`` runs side by side, both
 of which passed sign-off at both levels and every own check; run 50 is the
-build of release 1.1. Run 51 (marked with an asterisk) built and signed off
+build of release 1.1, and its release bars and hand-off views, read back,
+are recorded in ``release_1_1``. Run 51 (marked with an asterisk) built and signed off
 the tracker alone from a fresh clone of commit a7e6049 with the smaller
 tree buffers that its record gives. The cell areas of runs 42 to 51 include
 the spare cells. Runs 18 and 21
