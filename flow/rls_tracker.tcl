@@ -104,12 +104,15 @@ set spare_tie_fanout    8
 # at 8 sinks and the trunk is buffered every 100 um.
 set clock_script         flow/clock_trk.tcl
 set repair_corners       {slow fast}
-# Tree buffers as in release 1.0. The smaller ones of runs 40 to 43 left
-# 0.622 ns of skew inside the tracker, too close to the 0.7 ns limit
-# across both levels.
-set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer      sg13g2_buf_16
-set cts_sink_buffer      sg13g2_buf_16
+# Tree buffers of sg13g2_buf_8 at most, leaves and root included. With
+# sg13g2_buf_16 at every level (release 1.0 and 1.1) the tree drew 11.5 of
+# the tracker's 30.3 mW (run 50). Leaves of sg13g2_buf_4 failed sign-off's
+# clock-pin slew at the typical corner (run 46); with sg13g2_buf_8 leaves
+# and root the tracker drew 25.67 mW and signed off, with 0.437 ns of skew
+# inside it at the slow corner (run 52).
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer      sg13g2_buf_8
+set cts_sink_buffer      sg13g2_buf_8
 set cts_cluster_size     8
 set cts_cluster_diameter 60
 set cts_buffer_distance  100
