@@ -139,7 +139,7 @@ leaves and failed sign-off's clock-pin slew at the typical corner behind
 those leaves (155.76 ps against 150). Runs 51 and 52 keep leaves of
 ``sg13g2_buf_8``. Each built and signed off the tracker alone (``make
 signoff-trk THREADS=4``) from a fresh clone of commit a7e6049 with these
-tree settings in ``flow/rls_tracker.tcl``, not committed:
+tree settings in ``flow/rls_tracker.tcl``, not committed at the time:
 
 ====  ============================  ============  ============
 Run   Tree buffers                  Root          Leaves
@@ -149,27 +149,39 @@ Run   Tree buffers                  Root          Leaves
 52    buf_4, buf_8                  buf_8         buf_8
 ====  ============================  ============  ============
 
-Run 51 took 2 h 43 min beside runs 49 and 50, and signed off::
+Run 51 ran from 07:41 to 10:25 beside runs 49 and 50, and run 52 from
+10:37 to 12:35, beside run 50's release bars for part of it. Both trackers
+signed off::
 
     SIGNOFF PASS rls_tracker: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-==========================================  ====================  ====================
-Tracker                                     Run 50                Run 51
-==========================================  ====================  ====================
-Placed cells, spare cells aside             48,402                48,471
-Standard-cell area, spare cells aside       660,514 um2           645,974 um2
-Power at the sign-off workload              30.34 mW              28.15 mW
-Clock power (sign-off)                      11.84 mW              9.66 mW
-Setup, slow / hold, fast                    +0.192 / +0.070 ns    +0.135 / +0.076 ns
-Skew inside the tracker, slow (flow)        0.360 ns              0.453 ns
-Clock slew, worst (sign-off)                121.8 ps              122.7 ps
-Wire length                                 2,478,968 um          2,471,686 um
-==========================================  ====================  ====================
+==========================================  ====================  ====================  ====================
+Tracker                                     Run 50                Run 51                Run 52
+==========================================  ====================  ====================  ====================
+Placed cells, spare cells aside             48,402                48,471                48,402
+Standard-cell area, spare cells aside       660,514 um2           645,974 um2           633,989 um2
+Power at the sign-off workload              30.34 mW              28.15 mW              25.67 mW
+Clock power (sign-off)                      11.84 mW              9.66 mW               7.20 mW
+Setup, slow / hold, fast                    +0.192 / +0.070 ns    +0.135 / +0.076 ns    +0.162 / +0.063 ns
+Skew inside the tracker, slow (sign-off)    0.343 ns              0.431 ns              0.437 ns
+Clock slew, worst (sign-off)                121.8 ps              122.7 ps              115.5 ps
+Wire length                                 2,478,968 um          2,471,686 um          2,465,710 um
+==========================================  ====================  ====================  ====================
 
-The tree builder still placed 491 ``sg13g2_buf_16`` in run 51, which drew
+In run 51 the tree builder still placed 491 ``sg13g2_buf_16``, which drew
 5.48 mW: the H-tree's upper levels and 99 delay buffers take the root
-buffer. Its 738 ``sg13g2_buf_8`` drew 3.88 mW. Run 52 gives the root
-``sg13g2_buf_8`` as well. Run 51 was not built with the top, so its skew
-across both levels was not measured; with the top's share of about
-0.07 ns it stays under the 0.7 ns limit by 0.18 ns. Neither reaches the
-power target of 26.1 mW on its own evidence: run 51 is 2.05 mW over it.
+buffer. Its 738 ``sg13g2_buf_8`` drew 3.88 mW. In run 52, with an
+``sg13g2_buf_8`` root, the tree is 1,227 ``sg13g2_buf_8`` and 13 SRAM
+delay cells, which draw 6.96 mW, and the tracker's power falls 15.4%
+below run 50's and 11.5% below release 1.0's 29.00 mW, under the target
+of 26.1 mW. Its standard-cell area is 5.0% below release 1.0's, against
+the target of 20%. Its hold at the fast corner, +0.063 ns, stays above
+release 1.0's +0.054 ns, and the clock pins switch within sign-off's
+150 ps at every corner, which run 46's ``sg13g2_buf_4`` leaves did not.
+
+Neither run was built with the top, so the skew across both levels, the
+top's timing on these trackers' views and flat timing were not measured.
+Inside the tracker the skew rose by about 0.1 ns against run 50; with the
+top's share of about 0.07 ns the sum would stay near 0.51 ns, under the
+0.7 ns limit, but that is an estimate. Commit 9aac1a9 puts run 52's tree
+into the flow after release 1.1; release 1.1 keeps the tree of run 50.

@@ -76,6 +76,7 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 50    tracker     a7e6049      sign-off, PASS    +0.192    0.000    +0.070    0         0      669,490         ``clean_signoff_seventh``
 50    top         a7e6049      sign-off, PASS    +0.256    0.000    +0.092    0         0      292,621         ``clean_signoff_seventh``
 51*   tracker     a7e6049      sign-off, PASS    +0.135    0.000    +0.076    0         0      654,948         ``clean_signoff_seventh``
+52*   tracker     a7e6049      sign-off, PASS    +0.162    0.000    +0.063    0         0      642,965         ``clean_signoff_seventh``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -113,10 +114,11 @@ with commit 729c12f, on run 47's tracker in a scratch copy of run 47's
 build. Runs 49 and 50 were clean ``make signoff`` runs side by side, both
 of which passed sign-off at both levels and every own check; run 50 is the
 build of release 1.1, and its release bars and hand-off views, read back,
-are recorded in ``release_1_1``. Run 51 (marked with an asterisk) built and signed off
-the tracker alone from a fresh clone of commit a7e6049 with the smaller
-tree buffers that its record gives. The cell areas of runs 42 to 51 include
-the spare cells. Runs 18 and 21
+are recorded in ``release_1_1``. Runs 51 and 52 (marked with an asterisk)
+each built and signed off the tracker alone from a fresh clone of commit
+a7e6049 with the smaller tree buffers that their record gives; run 52's
+went into the flow with commit 9aac1a9. The cell areas of runs 42 to 52
+include the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first

@@ -88,5 +88,12 @@ the skew inside the tracker reached 0.629 ns at the slow corner
 (``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with
 ``sg13g2_buf_16`` root and leaves). A tree that meets both needs leaves
 strong enough for 150 ps at the typical corner and a balance of the gated
-branches that the tree builder did not give with small buffers. That was
-not tried. The top's tree keeps its buffers too.
+branches that the tree builder did not give with small buffers. The top's
+tree keeps its buffers too.
+
+Runs 51 and 52 then kept ``sg13g2_buf_8`` leaves, run 52 with an
+``sg13g2_buf_8`` root as well, and signed off the tracker alone: run 52
+drew 25.67 mW with 7.20 mW in its clock, with clock pins within 150 ps
+at every corner and 0.437 ns of skew inside the tracker
+(``clean_signoff_seventh``). Commit 9aac1a9, after release 1.1, builds
+that tree; it has not been built with the top.
