@@ -7,6 +7,15 @@ SHELL       := bash
 .SUFFIXES:
 
 THREADS  ?= 8
+# The placer, the tree builder and the router give a different layout at
+# each thread count, so every released figure is from THREADS=8, and the
+# layout is built at that count only. ANY_THREADS=1 builds at another
+# count; its figures are of another layout and are not the release's.
+ifneq ($(THREADS),8)
+ifneq ($(ANY_THREADS),1)
+$(error THREADS=$(THREADS): the released layouts and their figures are from THREADS=8; set ANY_THREADS=1 to build another layout at this count)
+endif
+endif
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS    := TMPDIR=/tmp yosys -c
 STAMP    := scripts/stamp.sh
