@@ -25,6 +25,8 @@ add_pdn_stripe -grid core -layer Metal5    -width $m5_width  -pitch $m5_pitch \
   -spacing $m5_spacing  -offset $m5_offset  -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -spacing $tm1_spacing -offset $tm1_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -nets VDD \
+  -pitch $tm1_edge_pitch -offset $tm1_edge_offset -number_of_straps 2 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

@@ -64,6 +64,12 @@ set tm1_width        4.0
 set tm1_pitch        75.6
 set tm1_spacing      33.8
 set tm1_offset       16.0
+# The regular TopMetal1 pairs leave VDD's rails 52 um past their last strap
+# at the west edge and 45 um at the east, against 14 and 7 um for VSS, and
+# the tracker's worst VDD drop sat at those rail ends (run 50). One more VDD
+# strap near each edge of the core shortens them to 6 and 21 um.
+set tm1_edge_offset  8.0
+set tm1_edge_pitch   1279.2
 set macro_m5_width   2.0
 set macro_m5_pitch   20.0
 set macro_m5_spacing 8.0
