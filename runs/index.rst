@@ -77,6 +77,8 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 50    top         a7e6049      sign-off, PASS    +0.256    0.000    +0.092    0         0      292,621         ``clean_signoff_seventh``
 51*   tracker     a7e6049      sign-off, PASS    +0.135    0.000    +0.076    0         0      654,948         ``clean_signoff_seventh``
 52*   tracker     a7e6049      sign-off, PASS    +0.162    0.000    +0.063    0         0      642,965         ``clean_signoff_seventh``
+53    tracker     b0c47f7      sign-off, PASS    +0.173    0.000    +0.071    0         0      642,980         ``clean_signoff_eighth``
+53    top         b0c47f7      sign-off, PASS    +0.186    0.000    +0.089    0         0      293,004         ``clean_signoff_eighth``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -117,7 +119,9 @@ build of release 1.1, and its release bars and hand-off views, read back,
 are recorded in ``release_1_1``. Runs 51 and 52 (marked with an asterisk)
 each built and signed off the tracker alone from a fresh clone of commit
 a7e6049 with the smaller tree buffers that their record gives; run 52's
-went into the flow with commit 9aac1a9. The cell areas of runs 42 to 52
+went into the flow with commit 9aac1a9. Run 53, a clean ``make signoff``
+of commit b0c47f7, passed sign-off at both levels and every own check; it
+is the build of release 1.2. The cell areas of runs 42 to 53
 include the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
@@ -130,8 +134,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of run 50. ``rls_tracker_route.png`` shows the
-routed tracker of run 50 and ``lovosice_route.png`` the routed top of run 50,
+show the placed levels of run 53. ``rls_tracker_route.png`` shows the
+routed tracker of run 53 and ``lovosice_route.png`` the routed top of run 53,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows
