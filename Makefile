@@ -457,3 +457,8 @@ handoff-top: $(TOP)/final.odb $(TOP)/final.gds $(VIEWS)
 	$(call run,$(TOP),handoff_func,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=func $(OPENROAD) flow/handoff.tcl)
 	$(call run,$(TOP),handoff_shift,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=shift $(OPENROAD) flow/handoff.tcl)
 	scripts/handoff.sh lovosice $(TOP) $(HANDOFF)/lovosice
+
+# ==========================================================================
+#  Metal-only ECO of the top
+# ==========================================================================
+include eco/function.mk

@@ -68,7 +68,7 @@ The table lists every finding, its severity and its cover.
      - ``rx_ready`` output path said to miss its budget
      - not a fault
      - Port budgets count from the mean clock arrival; ``rx_ready`` is driven from a flop of the west skid buffer
-     - routed top of run 50, release 1.1: ``rx_ready`` +1.98 ns at slow (``runs/release_1_1.rst``); run 13 had +2.11 ns (``runs/top_signoff_pass.rst``)
+     - sign-off of the routed top of run 53, release 1.2: ``rx_ready`` +1.96 ns at slow; release 1.1's views read back +1.98 ns (``runs/release_1_1.rst``) and run 13 had +2.11 ns (``runs/top_signoff_pass.rst``)
    * - R9
      - ``MUL_COUNT`` chosen to reach the cell estimate gives a 6-cycle interval
      - minor, not changed
@@ -126,7 +126,7 @@ record of the change. The table lists its findings and their cover.
      - ``rx_ready``, launched by a spine flop balanced to the trackers' mean arrival, was said to miss its 3.8 ns output budget by 0.31 to 0.45 ns
      - not a fault
      - The case took the budget from an ideal clock at the corner pin. Port budgets count from the mean clock arrival at the registers, so the flop's latency is not charged to the port
-     - routed top of run 50, release 1.1: ``rx_ready`` +1.98 ns at slow (``runs/release_1_1.rst``), and sign-off port budgets and slack at every mode and corner
+     - sign-off of the routed top of run 53, release 1.2: ``rx_ready`` +1.96 ns at slow, and sign-off port budgets and slack at every mode and corner
    * - W2
      - ``wt_valid`` and ``wt_data`` were said to miss their 3.0 ns output budget for a trunk latency above 1.8 ns
      - not a fault
@@ -146,7 +146,7 @@ record of the change. The table lists its findings and their cover.
      - Section 7.3 gave only the limits, and the trunk of 13 buffers costs more than the plan's 1.0 ns
      - minor
      - Section 7.3 gives the measured split of the insertion delay between trunk, branch and tracker
-     - flat timing of both routed levels, run 50 (section 7.3)
+     - flat timing of both routed levels, run 53 (section 7.3)
 
 4. Review of the Release 1.1 Outline
 ====================================
@@ -195,8 +195,8 @@ height. The table lists the findings and their cover.
    * - O6
      - The clock figures of section 7.3 came from an earlier outline. The new outline shortens the trunk's vertical leg by 15.12 um and every path inside a tracker by up to 15 um, so insertion can only fall and skew is unchanged
      - not a fault
-     - Section 7.3 takes its figures from flat timing of run 50, the build of release 1.1
-     - flat timing of run 50: insertion 3.160 to 3.549 ns and skew 0.389 ns at the slow corner
+     - Section 7.3 takes its figures from flat timing of run 53, the build of release 1.2
+     - flat timing of run 53: insertion 3.262 to 3.810 ns and skew 0.548 ns at the slow corner, within 5.1 and 0.7 ns. Release 1.2's tree of ``sg13g2_buf_8`` raised both against run 50's 3.160 to 3.549 ns and 0.389 ns
    * - O7
      - The specification did not state the port budgets (3.8 ns, 3.0 ns, 9 ns)
      - minor
@@ -207,3 +207,104 @@ height. The table lists the findings and their cover.
      - not a fault
      - The limit is a starting utilization, taken from the synthesized netlist as section 7.1 states
      - floorplan outline report of runs 47 and 50 (52.9% at start)
+
+5. Review of the CARRIER_CONFIG.M Change
+========================================
+
+The plan of the metal-only change that holds CARRIER_CONFIG.M to 5
+(``eco/PLAN.rst``) was worked through by a reader who had only the
+specification, the interface specification, the memory map, the
+integration notes and the plan, before the netlist was touched. The table
+lists the findings and their cover. The ECO's function checks are
+recorded in ``runs/eco_function.rst`` and its layout stage in
+``runs/eco_carrier_m.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - E1
+     - A write during a configuration transfer would skip the clamp if any path ran from HWDATA[3:0] to the held word or the read data other than through the M registers
+     - not a fault
+     - The held word and HRDATA are fed from the M registers; the change moves only their next state. The transfer in flight carries the old value and the next one the clamped value
+     - equivalence of the ECO netlist with the patched RTL; ``ahb`` run of the patched bench (every write read back in the next transfer, M of 12 traffic bit-true at m = 5)
+   * - E2
+     - A byte write to bytes 1 to 3 or a halfword write at offset 2 must leave M and S alone
+     - not a fault
+     - With the byte-0 enable low the o21ai passes Q whatever A1 carries; the enable and the S gates are untouched
+     - ``ahb`` run: after each M write, a byte 1 write and a halfword write at offset 2 whose bits 3:0 carry another M, each read back; the cone check of the ECO stage (enable the same function in both netlists)
+   * - E3
+     - A core reset in mid-transfer must resend the clamped value
+     - not a fault
+     - The resend copies the register file, which holds the clamped value
+     - ``core_reset`` and ``both_resets`` runs of the patched bench; no run writes M above 5 immediately ahead of a core reset, which is a gap in the tests
+   * - E4
+     - Scan shift through the changed registers
+     - not a fault
+     - No flop, scan net or chain order changes, and the spare cells are combinational
+     - scan shift through every chain of the ECO's netlist
+   * - E5
+     - Production test patterns of release 1.2 expect the old capture values of the M registers
+     - minor, not covered
+     - The project generates no production patterns; the integrator must generate them on release 1.3's netlist
+     - none
+   * - E6
+     - The spare cells' distance from the M registers could break ``hclk`` setup or the data transition limit
+     - minor
+     - The nearest cluster (``spare_012``, at most 258 um from the 16 gates) is used, and its paths are timed at every corner
+     - hclk paths through the spares and electrical checks of the ECO stage and its sign-off
+   * - E7
+     - The plan's list of rerouted nets missed the write-data nets that gain spare inputs and the cluster's internal nets
+     - blocks the function as written
+     - The plan lists every touched net, and the stage takes the spares' inputs from the nets that lose their A1 pins
+     - the ECO stage's record of nets and layers; LVS of the ECO's GDS
+   * - E8
+     - Moving A1 pins changes the load of the write-data nets and the hold slack of their other endpoints
+     - minor
+     - Timed after the change
+     - hold at the fast corner and setup at the slow corner of every endpoint, ECO stage and sign-off
+   * - E9
+     - Pin order of the MUX2 and the choice of inputs are proved only after the change
+     - not a fault
+     - Exhaustive simulation of each changed cone before routing, and equivalence after
+     - cone and layout checks of the ECO stage; equivalence of the ECO netlist with the patched RTL
+   * - E10
+     - Synthesis of the patched RTL could drop the four M[3] registers, which now only ever hold 0
+     - not a fault
+     - The release's synthesis keeps a flop without an initial value, so the patched netlist has the same 16 M registers
+     - the ECO stage's cone report (16 of 16 registers compared); equivalence
+   * - E11
+     - Values 0 and 1, the reset value, a word write with S, K and HOLDOFF, and the whole-word read-back
+     - not a fault
+     - 0 and 1 are stored as written, the reset value is the flop's own, and the other fields are written as before
+     - ``ahb`` run (word, halfword and byte writes of every M, each read back whole)
+   * - E12
+     - The documents state the rule of releases 1.0 to 1.2
+     - blocks a requirement
+     - The memory map and the interface specification give both rules, by release
+     - memory map section 5.3, interface specification section 2.3
+   * - E13
+     - Software that verified its write by reading it back sees 5 for 6 to 15, and the ID does not change
+     - minor
+     - The change is in metal only and leaves the ID as it is; the documents tell software how the two rules differ
+     - memory map section 5.3
+   * - E14
+     - Tests or bring-up that forced divergence with M of 6 or more no longer diverge
+     - minor
+     - The released runs that did so run at M of 5 or below on the patched model
+     - ``divergence``, ``samebin`` and ``status_sweep`` runs pass on both register files (``runs/eco_function.rst``)
+   * - E15
+     - Long new nets could break antenna rules with no diode to add
+     - minor
+     - Checked after routing
+     - antenna, DRC and LVS of the ECO's sign-off
+   * - E16
+     - The top's Liberty view, SPEF and netlist change with the ECO
+     - minor
+     - The ECO's hand-off writes the top's views again
+     - ``make handoff`` with the ECO's views and their read-back

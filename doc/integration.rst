@@ -30,13 +30,13 @@ The main figures of the block are below.
 Item                                   Value
 =====================================  ======================================
 Die                                    2,820.96 x 2,381.28 um, aspect 1.185
-Placed cells                           13,266 in the spine, 48,402 in each
-                                       tracker, spare cells aside (run 50)
+Placed cells                           13,310 in the spine, 48,394 in each
+                                       tracker, spare cells aside (run 53)
 SRAMs                                  20 RM_IHPSG13_1P_256x32_c2_bm_bist,
                                        none in the spine
 Supply                                 one domain, VDD and VSS, 1.20 V
                                        nominal
-Power, sign-off workload               134.1 mW (run 50, estimate)
+Power, sign-off workload               115.4 mW (run 53, estimate)
 Clocks                                 ``core_clk`` 7.5 ns, ``hclk`` 20 ns,
                                        both 40 ns in scan shift
 =====================================  ======================================
@@ -249,18 +249,18 @@ chip's drop from its supply to the straps is not counted in it.
 
 The figures below compare the limit with the measured drop of both levels
 added. The added drop was measured at the typical corner with the
-workload's power, estimated high at 58 mW a tracker against the sign-off's
-30 mW, so it is an estimate.
+workload's power, estimated high at 53.6 mW a tracker against the
+sign-off's 25.7 mW (run 53), so it is an estimate.
 
 ======  ====================  ===============================  ================
-Rail    Limit, tracker + top  Both levels added (run 50)       Left within 3%
+Rail    Limit, tracker + top  Both levels added (run 53)       Left within 3%
 ======  ====================  ===============================  ================
-VDD     2.0% + 1.0%           0.330% (estimate)                2.670%
-VSS     2.0% + 1.0%           0.180% (estimate)                2.820%
+VDD     2.0% + 1.0%           0.153% (estimate)                2.847%
+VSS     2.0% + 1.0%           0.176% (estimate)                2.824%
 ======  ====================  ===============================  ================
 
-Sign-off, which feeds each level at its own supply pins, measured 0.097% in
-the tracker and 0.053% at the top (run 50). If the chip counts its
+Sign-off, which feeds each level at its own supply pins, measured 0.045% in
+the tracker and 0.042% at the top (run 53). If the chip counts its
 own grid against the same 3% per rail, its share is at most the last column.
 A chip grid that feeds the straps only at their east and west ends adds a
 drop along each 2,821 um strap that these figures do not include.
@@ -281,25 +281,26 @@ clock pins with its registers. The chip's clock generator must drive the pin
 as the sign-off assumed (section 3.2) or the insertion delay changes.
 
 The insertion delay from the pin to every flop and SRAM clock pin, and the
-skew, were measured by flat timing of both routed levels (run 50). They are
+skew, were measured by flat timing of both routed levels (run 53). They are
 given below with the specification's limits of 5.1 ns and 0.7 ns, beside
 the mean arrival inside a tracker from its clock pin, which the tracker's
-sign-off measured (run 50).
+sign-off measured (run 53).
 
 =======  ==============================  ===========  ==============================
 Corner   Insertion, whole block ns       Skew ns      Mean arrival in a tracker ns
 =======  ==============================  ===========  ==============================
-slow     3.160 to 3.549                  0.389        2.257
-typ      1.982 to 2.238                  0.256        1.431
-fast     1.402 to 1.607                  0.205        0.974
+slow     3.262 to 3.810                  0.548        2.437
+typ      2.035 to 2.355                  0.320        1.510
+fast     1.420 to 1.653                  0.233        0.999
 =======  ==============================  ===========  ==============================
 
-The latest pins are flops of a tracker's operand multiplexer and
-multipliers, and the earliest flops of a tracker's input stage. ``hclk`` enters on
-the north edge and clocks the register file, the fabric ends of the
-crossings and ``irq`` (560 flops), with a tree of its own in the north half
-of the vertical arm. Its insertion delay at the slow corner is 1.377 to
-1.459 ns, with a skew of 0.082 ns (flat timing, run 50).
+The latest pins are the read registers of a tracker's ``u_poff`` SRAM
+(``poff_q``), and the earliest are spine flops of the divergence monitors
+and the init sequencer, which are delayed to the trackers' mean arrival.
+``hclk`` enters on the north edge and clocks the register file, the fabric
+ends of the crossings and ``irq`` (560 flops), with a tree of its own in
+the north half of the vertical arm. Its insertion delay at the slow corner
+is 1.404 to 1.486 ns, with a skew of 0.082 ns (flat timing, run 53).
 
 5.2 Port budgets
 ----------------
@@ -354,9 +355,14 @@ Ports                          Setup, slow ns    Hold, fast ns
 ``wt_data``                    +2.544            --
 =============================  ================  ================
 
-``rx_data`` is the tightest port: with the chip's share of 3.8 ns, the
-block's path from it meets setup with 0.258 ns to spare at the slow corner
-on the tracker views.
+The hand-off views of release 1.2 have not been read back yet. ``rx_data``
+is the tightest port. With the chip's share of 3.8 ns, the block's path
+from it met setup at the slow corner with 0.186 ns to spare on the tracker
+views in run 53's sign-off, and with 0.039 ns in its flat timing, where the
+port's reference register is a tracker flop clocked at 3.567 ns and the
+capturing ``u_demux.g_lane[0].kept_reg`` at 3.090 ns
+(``runs/clean_signoff_eighth.rst``). The same sign-off gave ``rx_ready``
++1.956 ns at the slow corner.
 
 6. Resets
 =========
@@ -411,7 +417,7 @@ while ``scan_en`` or ``test_mode`` is high. Core chain i runs from
 ``scan_out[i]``. Chain 8 holds the ``hclk`` flops alone. No chain ends on a
 synchronizer's first stage.
 
-The chains of the netlists of run 50, as the project's scan shift
+The chains of the netlists of run 53, as the project's scan shift
 simulation traced them, are below. The spare flops are on no chain.
 
 =======  ==========  =========================================  =======
@@ -455,31 +461,32 @@ shorter than 40 ns.
 8.1 Sign-off
 ------------
 
-The results that bear on integration are below. They come from run 50, the
-clean ``make signoff`` of release 1.1 (``runs/clean_signoff_seventh.rst``
-and ``runs/release_1_1.rst``).
+The results that bear on integration are below. They come from run 53, the
+clean ``make signoff`` of release 1.2 (``runs/clean_signoff_eighth.rst``),
+except the release bars, which are those of release 1.1 on run 50
+(``runs/release_1_1.rst``). The release bars of release 1.2 are not
+recorded yet.
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
-Sign-off of ``rls_tracker``                 PASS, 28 checks        run 50
-Sign-off of ``lovosice``, tracker views     PASS, 29 checks        run 50
+Sign-off of ``rls_tracker``                 PASS, 29 checks        run 53
+Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 53
 Release bars, ``rls_tracker``               PASS, 30 checks        run 50
 Release bars, ``lovosice``                  PASS, 31 checks        run 50
-Tracker setup (slow), hold (fast)           +0.192 ns, +0.070 ns   run 50
-Top setup (slow), hold (fast), tracker      +0.256 ns, +0.092 ns   run 50
+Tracker setup (slow), hold (fast)           +0.173 ns, +0.071 ns   run 53
+Top setup (slow), hold (fast), tracker      +0.186 ns, +0.089 ns   run 53
 views                                       (estimate)
-Flat timing, both levels, func, slow        +0.192 ns setup        run 50
-Flat timing, both levels, shift, slow       +2.027 ns setup        run 50
-Flat hold, both levels, every corner        +0.073 ns              run 50
-DRC, LVS and antennas with the kit's decks  clean                  run 50
-TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 50
-Scan shift through every chain              9 of 9 chains pass     run 50
+Flat timing, both levels, func, slow        +0.039 ns setup        run 53
+Flat timing, both levels, shift, slow       +2.157 ns setup        run 53
+Flat hold, both levels, every corner        +0.082 ns              run 53
+DRC, LVS and antennas with the kit's decks  clean                  run 53
+TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 53
+Scan shift through every chain              9 of 9 chains pass     run 53
 ==========================================  =====================  ==========
 
-The sign-off runs of run 50 had no locked copy of the specification's
-limits beside them, so their ``lock`` check was not applicable; the
-release bars ran it and passed.
+The clone of run 53 lay beside the locked copy of the specification's
+limits, so sign-off's ``lock`` check ran at both levels and passed.
 
 The top's own sign-off reads the trackers through their Liberty abstracts,
 which is why its setup figure is an estimate. The chip should time the
@@ -488,8 +495,11 @@ budgets (section 5.2) are taken at the mean clock arrival, which flat
 timing finds about 0.1 ns later than the top's sign-off on the tracker
 views (``wt_data[51]_reg`` at 3.365 ns against a register inside
 ``u_trk1`` at 3.459 ns in run 30). The top's repair therefore keeps 0.15 ns
-of setup margin, and flat timing of run 50 passed with the tracker's own
-path as the worst (+0.192 ns).
+of setup margin. Flat timing of run 53 passed with the top's input path
+from ``rx_data[81]`` as the worst (+0.039 ns against +0.186 ns on the
+tracker views), because release 1.2's smaller tree clocks the port's
+reference register in a tracker later than release 1.1's tree did
+(section 5.2).
 
 8.2 Not checked
 ---------------
@@ -501,7 +511,7 @@ The following were not checked by sign-off or by the project's own scripts:
 * chip LVS of the power-aware netlists; the views of release 1.1 were only
   read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
   netlists, SPEF and SDC with no error or unmatched name) and the merged GDS
-  in KLayout (no missing cell),
+  in KLayout (no missing cell), and those of release 1.2 not yet,
 * the IR drop at the slow and fast corners, with the chip's own grid, or with
   straps fed only at their ends,
 * clock slew, on which the SDC sets no limit,
@@ -511,5 +521,6 @@ The following were not checked by sign-off or by the project's own scripts:
   antenna deck, which gives no credit to a diode that only a higher metal
   joins and sums the ratios of all metals up to each layer, marks at
   summed ratios of 209.5 and 209.2 against 200 in the top GDS of run 50
-  (``runs/release_1_1.rst``). They were not repaired. The kit's
-  antenna deck that sign-off runs passes both levels.
+  (``runs/release_1_1.rst``). They were not repaired. The stricter reading
+  has not been run on the GDS of run 53. The kit's antenna deck that
+  sign-off runs passes both levels (run 53).

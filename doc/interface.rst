@@ -113,6 +113,10 @@ The outcome of each case below is fixed.
   The write completes with no wait state and updates the register at once.
   The core side receives it with the next transfer, which starts when the
   current one ends (section 3.3).
+* A CARRIER_CONFIG write with M above 5. From release 1.3 the register
+  stores 5, reads back 5 and sends 5 to the core side with the next
+  transfer; S, K and HOLDOFF are written as given. Releases 1.0 to 1.2
+  store M as written (memory map, section 5.3).
 * A field written one byte lane at a time. P0 and LIMIT each span two lanes,
   and the two writes can travel in different transfers, so the core side can
   receive and use a value with one byte new and one old. To avoid this, P0

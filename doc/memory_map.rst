@@ -68,7 +68,7 @@ A read returns the whole 32-bit word of the addressed register, whatever the
 size. A write takes its data in the data phase and updates only the byte
 lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select. A size of a word or
 more selects all four lanes. A write that is read back by the next transfer
-returns the new value. The address is decoded in full on ``ahb_haddr[11:2]``.
+returns the new value, with M held to 5 from release 1.3 (section 5.3). The address is decoded in full on ``ahb_haddr[11:2]``.
 Unmapped addresses read 0 and ignore writes, reserved bits read 0 and ignore
 writes, and writes to read-only registers are ignored.
 
@@ -158,7 +158,8 @@ Each carrier has the four registers below, at 0x040 + 0x10*c.
 Register         Bits    Field      Access  Reset   Function
 ===============  ======  =========  ======  ======  ===================================================
 CARRIER_CONFIG   3:0     M          RW      4       forgetting exponent m, lambda = 1 - 2^-max(m, 2),
-                                                    supported range 2 to 5
+                                                    supported range 2 to 5, a write above 5
+                                                    stores 5 (release 1.3 and later)
 CARRIER_CONFIG   7:4     S          RW      4       smoothing exponent s of E and R
 CARRIER_CONFIG   11:8    K          RW      2       divergence threshold exponent k, a bin counts
                                                     when E > (R >> k) or its P update saturated
@@ -179,8 +180,15 @@ CARRIER_BLOCK    8:0     BLOCK      RO      0       count of the last block that
 CARRIER_BLOCK    31:9    --         --      0       reserved
 ===============  ======  =========  ======  ======  ===================================================
 
-Every value of M, S, K, HOLDOFF, P0 and LIMIT is accepted, and the
-arithmetic of the design specification holds for all of them. A block
+From release 1.3, a write of M above 5 stores 5, so CARRIER_CONFIG reads M
+back as 5 and the core side receives 5 with the next transfer. M of 0 and
+1 are stored as written, and the arithmetic takes max(m, 2). Releases 1.0
+to 1.2 store every value of M as written, and the carrier can then lose
+the positive definiteness of P after a few hundred blocks. The ID register
+is the same in every release, so software can tell the two rules apart
+only by writing M above 5 and reading it back, which requests a transfer.
+Every value of S, K, HOLDOFF, P0 and LIMIT is accepted, and the arithmetic
+of the design specification holds for all of them. A block
 closes at the write-back of bin 255 of the carrier, and its count is the
 number of counting write-backs since the previous close or init sequence, so
 a repeated bin counts twice. LIMIT 0 therefore gives an event at every block

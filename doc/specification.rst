@@ -90,8 +90,9 @@ of P falls to a few units of 2^-9, the division by lambda loses its
 increments, and P can become indefinite after a few hundred blocks (the
 reference model shows this from about 100 updates of a bin at m = 8 and 335 at
 m = 6, and none within 3,000 at m = 5). The divergence monitor then reports
-the carrier. The register field accepts every value, and the arithmetic
-stays as stated for all of them.
+the carrier. From release 1.3 the register field stores 5 for any write
+above 5. Releases 1.0 to 1.2 accept every value, and the arithmetic stays
+as stated for all of them.
 
 2.2 Input stage
 ---------------
@@ -599,19 +600,23 @@ from the tracker's Liberty view. The insertion delay from the corner pin to
 every flop and macro must stay within 5.1 ns and the skew within 0.7 ns.
 
 The table below gives the measured split at each corner, from flat timing
-in func mode of run 50, the build of release 1.1, with the range inside a
-tracker from its own final clock report. The trunk, root and branch take
-about 1.05 ns at the slow corner and the tracker's own tree 2.14 to
-2.50 ns, so the latest sink sees 3.55 ns. Release 1.0 (run 33) had 3.198 to
-3.649 ns and a skew of 0.451 ns at the slow corner, and run 13 3.129 to
-3.674 ns and 0.544 ns.
+in func mode of run 53, the build of release 1.2, with the range inside a
+tracker from its own final clock report. At the slow corner the trunk, root
+and branch bring the late edge to a tracker's clock pin at about 1.32 ns,
+and the latest sink, a read register of ``u_poff`` in ``u_trk1``, sees
+3.81 ns. The tracker's own range and the trunk do not add exactly to the
+flat figures, because the two are read from different timing sessions.
+Release 1.2's tree of ``sg13g2_buf_8`` raised insertion and skew
+against release 1.1 (run 50), which had 3.160 to 3.549 ns and a skew of
+0.389 ns at the slow corner. Release 1.0 (run 33) had 3.198 to 3.649 ns
+and 0.451 ns, and run 13 3.129 to 3.674 ns and 0.544 ns.
 
 =======  ===================  ====================  ==========  ==========
 Corner   Insertion, all ns    Inside a tracker ns   Skew ns     Limit ns
 =======  ===================  ====================  ==========  ==========
-slow     3.160 to 3.549       2.136 to 2.496        0.389       5.1, 0.7
-typ      1.982 to 2.238       1.317 to 1.547        0.256       5.1, 0.7
-fast     1.402 to 1.607       0.916 to 1.096        0.205       5.1, 0.7
+slow     3.262 to 3.810       2.321 to 2.771        0.548       5.1, 0.7
+typ      2.035 to 2.355       1.393 to 1.669        0.320       5.1, 0.7
+fast     1.420 to 1.653       0.954 to 1.144        0.233       5.1, 0.7
 =======  ===================  ====================  ==========  ==========
 
 7.4 Outline
