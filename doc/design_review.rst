@@ -131,12 +131,12 @@ record of the change. The table lists its findings and their cover.
      - ``wt_valid`` and ``wt_data`` were said to miss their 3.0 ns output budget for a trunk latency above 1.8 ns
      - not a fault
      - As for W1
-     - routed top of run 50, release 1.1: ``wt_data`` +2.54 ns at slow (``runs/release_1_1.rst``)
+     - hand-off views of run 53, release 1.2: ``wt_data`` +2.46 ns at slow (``runs/release_1_2.rst``)
    * - W3
      - ``wt_ready`` was said to miss hold at the slow corner if one delay served as minimum and maximum
      - not a fault
      - The constraints give every input a minimum delay of 0 ns, and hold is checked at the slow and fast corners
-     - routed top of run 50, release 1.1: ``wt_ready`` hold +0.25 ns at fast and +0.76 ns at slow (``runs/release_1_1.rst``)
+     - hand-off views of run 53, release 1.2: ``wt_ready`` hold +0.20 ns at fast and +0.69 ns at slow (``runs/release_1_2.rst``)
    * - W4
      - The specification explained the 270 nets south of the centre as configuration and status words, which never cross south of the centre
      - minor

@@ -185,7 +185,7 @@ TopMetal2   signals, supply straps (4.0 um every       --
 The kit's rule TM2.bR requires 5 um between two TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um. Every
 TopMetal2 line of the block is at most 4.0 um wide, so the rule does not
-apply inside it, and the block's own check found no violation (run 50). The
+apply inside it, and the block's own check found no violation (run 53). The
 rule does apply between a chip line wider than 5 um and a block line beside
 it. A wide chip strap that runs along the north or south edge, parallel to
 the block's outermost straps, must therefore keep 5 um from them over any
@@ -339,30 +339,30 @@ Ports                                               Clock      Dir.      Chip sh
 ``core_rst_n`` is asserted asynchronously. Its path to the reset
 synchronizer is bounded to 7.5 ns without clock latency and has no hold
 check. In shift mode the scan and test ports keep the shares above at the
-40 ns period. Read from the hand-off views of release 1.1 in func mode,
-with the trackers through their Liberty views (run 50, estimates), the
-stream ports left the setup slack below at the slow corner and the hold
-slack below at the fast corner (``runs/release_1_1.rst``).
+40 ns period. Read from the hand-off views of release 1.2 in func mode,
+with the trackers through their Liberty views and the standard cells on
+revision 0.1.4 of the kit's Liberty (run 53, estimates), the stream ports
+left the setup slack below at the slow corner and the hold slack below at
+the fast corner (``runs/release_1_2.rst``).
 
 =============================  ================  ================
 Ports                          Setup, slow ns    Hold, fast ns
 =============================  ================  ================
-``rx_data``                    +0.258            +0.102
-``rx_valid``                   +0.535            +0.378
-``wt_ready``                   +1.592            +0.246
-``rx_ready``                   +1.980            --
-``wt_valid``                   +2.885            --
-``wt_data``                    +2.544            --
+``rx_data``                    +0.078            +0.062
+``rx_valid``                   +0.505            +0.300
+``wt_ready``                   +1.635            +0.201
+``rx_ready``                   +1.961            --
+``wt_valid``                   +3.010            --
+``wt_data``                    +2.461            --
 =============================  ================  ================
 
-The hand-off views of release 1.2 have not been read back yet. ``rx_data``
-is the tightest port. With the chip's share of 3.8 ns, the block's path
-from it met setup at the slow corner with 0.186 ns to spare on the tracker
-views in run 53's sign-off, and with 0.039 ns in its flat timing, where the
-port's reference register is a tracker flop clocked at 3.567 ns and the
+``rx_data`` is the tightest port. With the chip's share of 3.8 ns, the
+block's path from it met setup at the slow corner with 0.186 ns to spare
+on the tracker views in run 53's sign-off, which uses revision 0.1.3 of
+the Liberty, and with 0.039 ns in its flat timing, where the port's
+reference register is a tracker flop clocked at 3.567 ns and the
 capturing ``u_demux.g_lane[0].kept_reg`` at 3.090 ns
-(``runs/clean_signoff_eighth.rst``). The same sign-off gave ``rx_ready``
-+1.956 ns at the slow corner.
+(``runs/clean_signoff_eighth.rst``).
 
 6. Resets
 =========
@@ -463,17 +463,15 @@ shorter than 40 ns.
 
 The results that bear on integration are below. They come from run 53, the
 clean ``make signoff`` of release 1.2 (``runs/clean_signoff_eighth.rst``),
-except the release bars, which are those of release 1.1 on run 50
-(``runs/release_1_1.rst``). The release bars of release 1.2 are not
-recorded yet.
+and its release bars (``runs/release_1_2.rst``).
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
 Sign-off of ``rls_tracker``                 PASS, 29 checks        run 53
 Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 53
-Release bars, ``rls_tracker``               PASS, 30 checks        run 50
-Release bars, ``lovosice``                  PASS, 31 checks        run 50
+Release bars, ``rls_tracker``               PASS, 30 checks        run 53
+Release bars, ``lovosice``                  PASS, 31 checks        run 53
 Tracker setup (slow), hold (fast)           +0.173 ns, +0.071 ns   run 53
 Top setup (slow), hold (fast), tracker      +0.186 ns, +0.089 ns   run 53
 views                                       (estimate)
@@ -508,10 +506,17 @@ The following were not checked by sign-off or by the project's own scripts:
 
 * the change of ``scan_en`` between shift and capture, capture with
   ``test_mode`` high, and hold between the two clock domains during capture,
-* chip LVS of the power-aware netlists; the views of release 1.1 were only
+* chip LVS of the power-aware netlists; the views of release 1.2 were only
   read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
   netlists, SPEF and SDC with no error or unmatched name) and the merged GDS
-  in KLayout (no missing cell), and those of release 1.2 not yet,
+  in KLayout (no missing cell),
+* timing on revision 0.1.4 of the kit's standard-cell Liberty
+  (``libs.ref``). The flow and sign-off use revision 0.1.3 from the flow's
+  platform folder. On revision 0.1.4 the tracker's views read setup
+  -0.038 ns at the slow corner at four endpoints and hold +0.040 ns at the
+  fast corner, and the top's worst input +0.078 ns
+  (``runs/release_1_2.rst``). A chip timed on revision 0.1.4 must allow for
+  this,
 * the IR drop at the slow and fast corners, with the chip's own grid, or with
   straps fed only at their ends,
 * clock slew, on which the SDC sets no limit,
@@ -521,6 +526,6 @@ The following were not checked by sign-off or by the project's own scripts:
   antenna deck, which gives no credit to a diode that only a higher metal
   joins and sums the ratios of all metals up to each layer, marks at
   summed ratios of 209.5 and 209.2 against 200 in the top GDS of run 50
-  (``runs/release_1_1.rst``). They were not repaired. The stricter reading
-  has not been run on the GDS of run 53. The kit's antenna deck that
-  sign-off runs passes both levels (run 53).
+  (``runs/release_1_1.rst``). In the top GDS of run 53 it marks one of
+  them, at 210.37 (``runs/release_1_2.rst``). It was not repaired. The
+  kit's antenna deck that sign-off runs passes both levels (run 53).

@@ -121,7 +121,8 @@ each built and signed off the tracker alone from a fresh clone of commit
 a7e6049 with the smaller tree buffers that their record gives; run 52's
 went into the flow with commit 9aac1a9. Run 53, a clean ``make signoff``
 of commit b0c47f7, passed sign-off at both levels and every own check; it
-is the build of release 1.2. The cell areas of runs 42 to 53
+is the build of release 1.2, and its release bars and hand-off views,
+read back, are recorded in ``release_1_2``. The cell areas of runs 42 to 53
 include the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
