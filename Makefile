@@ -461,4 +461,6 @@ handoff-top: $(TOP)/final.odb $(TOP)/final.gds $(VIEWS)
 # ==========================================================================
 #  Metal-only ECO of the top
 # ==========================================================================
+include eco/layout.mk
 include eco/function.mk
+include eco/checks.mk
