@@ -419,15 +419,32 @@ signoff-own: $(TRK)/final.gds $(TOP)/final.gds $(VIEWS)
 	sed -i "/^own_checks /d" $(SIGNOFF_OUT)/runtimes.txt 2>/dev/null || true; \
 	printf "%-24s %6d s\n" own_checks $$seconds >> $(SIGNOFF_OUT)/runtimes.txt
 
-signoff: signoff-top signoff-own
+# The top's ECO is signed off after the top, whose database is its start,
+# and its own checks run on its layout.
+.PHONY: signoff-eco signoff-eco-own
+signoff-eco: signoff-top eco
+	$(call signoff_level,lovosice_eco)
+
+signoff-eco-own: eco
+	@mkdir -p $(SIGNOFF_OUT)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-own-checks > $(SIGNOFF_OUT)/eco-own-checks.log 2>&1 && status=0 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	tail -n 1 $(SIGNOFF_OUT)/eco-own-checks.log | tee $(SIGNOFF_OUT)/eco-own-checks.verdict; \
+	echo $$status >> $(SIGNOFF_OUT)/eco-own-checks.verdict; \
+	sed -i "/^eco_own_checks /d" $(SIGNOFF_OUT)/runtimes.txt 2>/dev/null || true; \
+	printf "%-24s %6d s\n" eco_own_checks $$seconds >> $(SIGNOFF_OUT)/runtimes.txt
+
+signoff: signoff-top signoff-own signoff-eco signoff-eco-own
 	@failed=""; \
-	for name in rls_tracker lovosice; do \
+	for name in rls_tracker lovosice lovosice_eco; do \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.verdict || failed="$$failed $$name"; \
 	done; \
 	[ "$$(tail -n 1 $(SIGNOFF_OUT)/own-checks.verdict)" = 0 ] || failed="$$failed own-checks"; \
+	[ "$$(tail -n 1 $(SIGNOFF_OUT)/eco-own-checks.verdict)" = 0 ] || failed="$$failed eco-own-checks"; \
 	cat $(TRK)/reports/runtimes.txt $(TOP)/reports/runtimes.txt $(SIGNOFF_OUT)/runtimes.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both levels signed off and every own check passed"
+	echo "signoff: both levels and the ECO signed off and every own check passed"
 
 # ==========================================================================
 #  Hand-off

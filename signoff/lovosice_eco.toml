@@ -126,7 +126,39 @@ fails = "bench"
 # ==========================================================================
 #  Layout
 # ==========================================================================
-# [files] of the ECO's database, netlist and GDS
-# [[macro]] entry of the tracker's LEF, GDS and Liberty views
-# [frozen] start database, kept kinds and layers
-# [[goal]] cell goals of the metal-only change
+[files]
+synth = "build/eco/top/1_synth.v"
+odb   = "build/eco/top/final.odb"
+gds   = "build/eco/top/final.gds"
+
+[[macro]]
+name   = "rls_tracker"
+lef    = "build/trk/views/rls_tracker.lef"
+gds    = "build/trk/final.gds"
+lib    = { slow = "build/trk/views/rls_tracker_slow.lib", typical = "build/trk/views/rls_tracker_typ.lib", fast = "build/trk/views/rls_tracker_fast.lib" }
+report = "build/signoff/rls_tracker/report.json"
+
+# Release 1.2's routed top is the start. One touched net had Metal5 wire,
+# so the layers held are those above Metal5.
+[frozen]
+start  = "build/top/final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "logic"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["m[*]_reg"]
+reason = "the ECO changes the next state of the 16 CARRIER_CONFIG.M registers and only theirs, as equiv proves against the patched RTL's netlist"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
