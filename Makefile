@@ -422,7 +422,7 @@ signoff-own: $(TRK)/final.gds $(TOP)/final.gds $(VIEWS)
 # The top's ECO is signed off after the top, whose database is its start,
 # and its own checks run on its layout.
 .PHONY: signoff-eco signoff-eco-own
-signoff-eco: signoff-top eco
+signoff-eco: signoff-top eco eco-function
 	$(call signoff_level,lovosice_eco)
 
 signoff-eco-own: eco

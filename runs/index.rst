@@ -79,6 +79,7 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 52*   tracker     a7e6049      sign-off, PASS    +0.162    0.000    +0.063    0         0      642,965         ``clean_signoff_seventh``
 53    tracker     b0c47f7      sign-off, PASS    +0.173    0.000    +0.071    0         0      642,980         ``clean_signoff_eighth``
 53    top         b0c47f7      sign-off, PASS    +0.186    0.000    +0.089    0         0      293,004         ``clean_signoff_eighth``
+54    top ECO     ea3d4fc      sign-off, PASS    +0.186    0.000    +0.089    0         0      293,004         ``eco_carrier_m``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -122,7 +123,8 @@ a7e6049 with the smaller tree buffers that their record gives; run 52's
 went into the flow with commit 9aac1a9. Run 53, a clean ``make signoff``
 of commit b0c47f7, passed sign-off at both levels and every own check; it
 is the build of release 1.2, and its release bars and hand-off views,
-read back, are recorded in ``release_1_2``. The cell areas of runs 42 to 53
+read back, are recorded in ``release_1_2``. Run 54 made the metal-only
+ECO of CARRIER_CONFIG.M on run 53's routed top and signed it off. The cell areas of runs 42 to 53
 include the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
