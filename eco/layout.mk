@@ -156,3 +156,19 @@ $(ECO_CASES)/passed: $(ECO_CASES)/cases.stamp
 	grep -q '^FAULT TopMetal1 changed$$' $(ECO_CASES)/compare.rpt
 	@echo "eco-cases: every check of the ECO failed on its bad case"
 	@touch $@
+
+# --------------------------------------------------------------------------
+#  Hand-off views
+# --------------------------------------------------------------------------
+# The ECO's top keeps the name lovosice; its views go to a folder of their
+# own, with a manifest against the ECO's sign-off.
+.PHONY: handoff-eco
+handoff-eco: $(ECO)/final.odb $(ECO)/final.gds $(ECO_SPEF) $(VIEWS)
+	rm -rf $(HANDOFF)/lovosice_eco
+	$(call run,$(ECO),handoff_netlist,lovosice,$(ECO_ENV) HANDOFF_DIR=$(HANDOFF)/lovosice_eco HANDOFF_VIEW=netlist $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(ECO),handoff_slow,lovosice,$(ECO_ENV) HANDOFF_DIR=$(HANDOFF)/lovosice_eco HANDOFF_VIEW=liberty CORNER=slow $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(ECO),handoff_typ,lovosice,$(ECO_ENV) HANDOFF_DIR=$(HANDOFF)/lovosice_eco HANDOFF_VIEW=liberty CORNER=typ $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(ECO),handoff_fast,lovosice,$(ECO_ENV) HANDOFF_DIR=$(HANDOFF)/lovosice_eco HANDOFF_VIEW=liberty CORNER=fast $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(ECO),handoff_func,lovosice,$(ECO_ENV) HANDOFF_DIR=$(HANDOFF)/lovosice_eco HANDOFF_VIEW=sdc SIGNOFF_MODE=func $(OPENROAD) flow/handoff.tcl)
+	$(call run,$(ECO),handoff_shift,lovosice,$(ECO_ENV) HANDOFF_DIR=$(HANDOFF)/lovosice_eco HANDOFF_VIEW=sdc SIGNOFF_MODE=shift $(OPENROAD) flow/handoff.tcl)
+	HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/lovosice_eco scripts/handoff.sh lovosice $(ECO) $(HANDOFF)/lovosice_eco

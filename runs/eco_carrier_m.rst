@@ -143,11 +143,33 @@ chain that holds the M registers. The added IR drop is 0.153% on VDD and
 found nothing, the floorplan check passed, the withdrawn-macro check found
 4 files clean, and the four-state reset check passed on the patched RTL.
 
-6. Not Done
+6. Hand-off Views
+=================
+
+``make handoff-eco`` wrote the ECO's top views (GDS of the whole block,
+LEF, Liberty at three corners, netlists, SPEF at three corners and the SDC
+of each mode) into ``build/handoff/lovosice_eco/`` in about 3 minutes,
+with a manifest that finds the ECO's database, GDS, SDC and patched RTL
+the same as the files that its sign-off read. The top's netlist, SPEF at
+slow and fast and func SDC were read once in a fresh OpenROAD session
+with the release's tracker views and the kit's LEF and Liberty:
+
+=============================  ====================  ====================
+Liberty of the standard cells  Setup, slow ns        Hold, fast ns
+=============================  ====================  ====================
+revision 0.1.3 (flow)          +0.187                +0.089
+revision 0.1.4 (libs.ref)      +0.078                +0.062
+=============================  ====================  ====================
+
+Both equal release 1.2's own read-back (``release_1_2.rst``), and the
+only warning besides the unclocked spare flops was the read's own port
+pattern.
+
+7. Not Done
 ===========
 
 Release 1.3 is not built: no clean ``make signoff`` from a fresh clone has
-run with the ECO included, so its release bars, hand-off views and
-read-back are not run. Metal5 and Via4 change, and a stage that keeps
-``net8007``'s Metal5 wire would hold them too. The ECO's hand-off views
-are not written.
+run with the ECO included, so its release bars are not run. Metal5 and
+Via4 change, and a stage that keeps ``net8007``'s Metal5 wire would hold
+them too. The typical SPEF, the power-aware netlist and the GDS of the
+ECO's views below were not read back.
