@@ -40,7 +40,39 @@ def to_unsigned(value, bits):
 
 
 def m_effective(m):
-    return max(m, 2)
+    return min(max(m, 2), 5)
+
+
+# Fraction bits of the stored P for m_eff = 2 to 5
+P_FRACTIONS = {2: 5, 3: 6, 4: 8, 5: 9}
+
+
+def p_frac(m):
+    return P_FRACTIONS[m_effective(m & 0xF)]
+
+
+def shift_round(value, bits):
+    # floor(value / 2^bits + 1/2)
+    if bits <= 0:
+        return value << -bits
+    return (value + (1 << (bits - 1))) >> bits
+
+
+# ----------------------------------------------------------------------------
+# Dither generator
+# ----------------------------------------------------------------------------
+
+# 31-bit Fibonacci LFSR, x^31 + x^28 + 1, advanced 31 steps for every update
+# so that consecutive updates draw disjoint bits.
+DITHER_SEED = 0x2F5A_C3E1
+DITHER_STEPS = 31
+
+
+def dither_advance(state):
+    for _ in range(DITHER_STEPS):
+        bit = ((state >> 30) ^ (state >> 27)) & 1
+        state = ((state << 1) | bit) & 0x7FFF_FFFF
+    return state
 
 
 # ----------------------------------------------------------------------------
@@ -81,8 +113,8 @@ class BinState:
     r: int = 0
 
 
-def init_state(p0):
-    p0 = to_signed(p0, 16)
+def init_state(p0, m=4):
+    p0 = shift_round(to_signed(p0, 16), P_FRAC - p_frac(m))
     return BinState(p11=p0, p22=p0)
 
 
@@ -104,31 +136,35 @@ SEED, SQUARE = seed_tables()
 
 
 def reciprocal(den):
-    """Returns (rn, ed, L, M) for an unsigned den with F = 24."""
+    """Returns (rn, lead, M) for an unsigned den."""
     if den >= 1 << 34:
         lead = 33
         mantissa = (1 << 17) - 1
     else:
         lead = den.bit_length() - 1
         mantissa = den >> (lead - 16)
-    claim(23 <= lead <= 33, "L in 23..33", f"L={lead} den={den:#x}")
+    claim(19 <= lead <= 33, "L in 19..33", f"L={lead} den={den:#x}")
     claim((1 << 16) <= mantissa < (1 << 17), "M in [2^16, 2^17)", f"M={mantissa:#x}")
     index = (mantissa >> 10) & 0x3F
     rn = 2 * SEED[index] - ((mantissa * SQUARE[index]) >> 16)
     # rn falls one LSB under 0.5 for M from 0x1FFFD to 0x1FFFF (0x0FFFF at the
     # top), so the lower bound checked here is 2^16 - 1.
     claim((1 << 16) - 1 <= rn < (1 << 17), "rn in [2^16 - 1, 2^17)", f"rn={rn:#x} M={mantissa:#x}")
-    return rn, lead - 24, lead, mantissa
+    return rn, lead, mantissa
 
 
 # ----------------------------------------------------------------------------
 # One bin update
 # ----------------------------------------------------------------------------
 
-def update(state, x1r, x1i, x2r, x2i, dr, di, m, s, trace=None):
-    """Updates one bin and returns (new_state, sat)."""
+def update(state, x1r, x1i, x2r, x2i, dr, di, m, s, dither=0, trace=None):
+    """Updates one bin and returns (new_state, sat).
+
+    dither is the state of the dither generator drawn for this update.
+    """
     x1r, x1i, x2r, x2i, dr, di = (to_signed(v, 12) for v in (x1r, x1i, x2r, x2i, dr, di))
     meff = m_effective(m & 0xF)
+    frac = P_FRACTIONS[meff]
     s &= 0xF
 
     # input stage
@@ -136,73 +172,86 @@ def update(state, x1r, x1i, x2r, x2i, dr, di, m, s, trace=None):
     a2 = x2r * x2r + x2i * x2i
     cr = x1r * x2r + x1i * x2i
     ci = x1r * x2i - x1i * x2r
-    a1s, a2s, crs, cis = a1 >> 7, a2 >> 7, cr >> 7, ci >> 7
-    rr = (a1 + a2) >> 7
+    a1s, a2s, crs, cis = (shift_round(v, 7) for v in (a1, a2, cr, ci))
+    rr = shift_round(a1 + a2, 7)
     for name, value in (("a1'", a1s), ("a2'", a2s), ("cr'", crs), ("ci'", cis)):
         claim(fits(value, 18), f"{name} (18,15)", f"{value:#x}")
     # rr reaches 2^17 when all four input components are -1, one past the
     # signed 18-bit range, so it is checked as an unsigned 18-bit value.
     claim(0 <= rr <= 1 << 17, "rr unsigned 18 bits", f"rr={rr:#x}")
 
-    # quadratic form and denominator
+    # quadratic form and denominator, F = frac + 15
     q = state.p11 * a1s + state.p22 * a2s + 2 * (state.p12r * crs - state.p12i * cis)
     qc = max(q, 0)
-    den = (1 << 24) - (1 << (24 - meff)) + qc
-    claim(3 << 22 <= den < 769 << 24, "den in [0.75, 769)", f"den={den:#x}")
+    den_frac = frac + 15
+    den = (1 << den_frac) - (1 << (den_frac - meff)) + qc
+    claim(3 << 18 <= den < 1 << 34, "den in [3 * 2^18, 2^34)", f"den={den:#x}")
 
     # reciprocal
-    rn, ed, _, _ = reciprocal(den)
+    rn, lead, _ = reciprocal(den)
 
     # gain vector
     u1r = state.p11 * x1r + (state.p12r * x2r - state.p12i * x2i)
     u1i = state.p11 * x1i + (state.p12r * x2i + state.p12i * x2r)
     u2r = (state.p12r * x1r + state.p12i * x1i) + state.p22 * x2r
     u2i = (state.p12r * x1i - state.p12i * x1r) + state.p22 * x2i
-    u1r, u1i, u2r, u2i = (sat(v >> 7, 17) for v in (u1r, u1i, u2r, u2i))
+    u1r, u1i, u2r, u2i = (sat(shift_round(v, 7), 17) for v in (u1r, u1i, u2r, u2i))
 
     # a priori error
     yr = (state.w1r * x1r + state.w1i * x1i) + (state.w2r * x2r + state.w2i * x2i)
     yi = (state.w1r * x1i - state.w1i * x1r) + (state.w2r * x2i - state.w2i * x2r)
-    er = sat(((dr << 13) - yr) >> 13, 14)
-    ei = sat(((di << 13) - yi) >> 13, 14)
+    er = sat(shift_round((dr << 13) - yr, 13), 14)
+    ei = sat(shift_round((di << 13) - yi, 13), 14)
 
     # outer products
-    t1r = sat((u1r * er + u1i * ei) >> 10, 18)
-    t1i = sat((u1i * er - u1r * ei) >> 10, 18)
-    t2r = sat((u2r * er + u2i * ei) >> 10, 18)
-    t2i = sat((u2i * er - u2r * ei) >> 10, 18)
-    s11 = sat((u1r * u1r + u1i * u1i) >> 13, 18)
-    s22 = sat((u2r * u2r + u2i * u2i) >> 13, 18)
-    s12r = sat((u1r * u2r + u1i * u2i) >> 13, 18)
-    s12i = sat((u1i * u2r - u1r * u2i) >> 13, 18)
+    t1r = sat(shift_round(u1r * er + u1i * ei, 10), 18)
+    t1i = sat(shift_round(u1i * er - u1r * ei, 10), 18)
+    t2r = sat(shift_round(u2r * er + u2i * ei, 10), 18)
+    t2i = sat(shift_round(u2i * er - u2r * ei, 10), 18)
+    s11_wide = shift_round(u1r * u1r + u1i * u1i, 13)
+    s22_wide = shift_round(u2r * u2r + u2i * u2i, 13)
+    s11 = sat(s11_wide, 18)
+    s22 = sat(s22_wide, 18)
+    s12r = sat(shift_round(u1r * u2r + u1i * u2i, 13), 18)
+    s12i = sat(shift_round(u1i * u2r - u1r * u2i, 13), 18)
+    gain_over = not (fits(s11_wide, 18) and fits(s22_wide, 18))
 
     # weight update
-    weights_wide = [w + ((rn * t) >> (18 + ed))
+    weights_wide = [w + shift_round(rn * t, lead - 6)
                     for w, t in ((state.w1r, t1r), (state.w1i, t1i), (state.w2r, t2r), (state.w2i, t2i))]
     saturated = not all(fits(w, 16) for w in weights_wide)
     weights = [sat(w, 16) for w in weights_wide]
 
     # inverse correlation update
-    wide = []
-    for p, term in ((state.p11, s11), (state.p22, s22), (state.p12r, s12r), (state.p12i, s12i)):
-        wide.append(p - ((rn * term) >> (21 + ed)))
-    divided = [a + (a >> meff) + (a >> (2 * meff)) for a in wide]
-    if all(fits(b, 16) for b in divided):
+    old_p = (state.p11, state.p22, state.p12r, state.p12i)
+    wide = [p - shift_round(rn * term, lead - 3)
+            for p, term in zip(old_p, (s11, s22, s12r, s12i))]
+    divided = [a + shift_round(a, meff) + shift_round(a, 2 * meff) for a in wide]
+    trace_part = shift_round(wide[0] + wide[1], 3)
+    mixed = [a - shift_round(a, 2) + (trace_part if k < 2 else 0) for k, a in enumerate(wide)]
+    if gain_over:
+        new_p = [shift_round(p, 2) for p in old_p]
+        saturated = True
+    elif all(fits(b, 16) for b in divided):
         new_p = divided
     else:
-        new_p = [sat(a, 16) for a in wide]
+        new_p = [sat(v, 16) for v in mixed]
         saturated = True
 
     # power smoothing
-    ee = (er * er + ei * ei) >> 7
-    new_e = min(65535, state.e + ((ee - state.e) >> s))
-    new_r = min(65535, state.r + ((rr - state.r) >> s))
+    ee = shift_round(er * er + ei * ei, 7)
+    mask = (1 << s) - 1
+    dither_e = dither & mask
+    dither_r = (dither >> 15) & mask
+    new_e = min(65535, state.e + ((ee - state.e + dither_e) >> s))
+    new_r = min(65535, state.r + ((rr - state.r + dither_r) >> s))
     claim(new_e >= 0 and new_r >= 0, "E, R non-negative", f"E={new_e} R={new_r}")
 
     if trace is not None:
-        trace.update(a1=a1, a2=a2, cr=cr, ci=ci, rr=rr, q=q, den=den, rn=rn, ed=ed,
+        trace.update(a1=a1, a2=a2, cr=cr, ci=ci, rr=rr, q=q, den=den, rn=rn, lead=lead,
                      u=(u1r, u1i, u2r, u2i), e=(er, ei), t=(t1r, t1i, t2r, t2i),
                      S=(s11, s22, s12r, s12i), A=tuple(wide), B=tuple(divided), ee=ee,
+                     gain_over=gain_over, mixed=tuple(mixed),
                      w_over=any(not fits(w, 16) for w in weights_wide))
 
     new_state = BinState(p11=new_p[0], p22=new_p[1], p12r=new_p[2], p12i=new_p[3],
@@ -225,6 +274,7 @@ class TrackerModel:
     def __init__(self):
         self.state = [None] * BINS
         self.before = {}
+        self.dither = DITHER_SEED
 
     def process(self, init, bin, x1, x2, d, m, s, p0):
         """Returns (output, monitor), or None for an init bin.
@@ -233,12 +283,14 @@ class TrackerModel:
         """
         bin &= 0xFF
         if init:
-            self.state[bin] = init_state(p0)
+            self.state[bin] = init_state(p0, m)
             return None
         current = self.state[bin]
         if current is None:
             raise ValueError(f"bin {bin} used before its init")
-        new, saturated = update(current, x1[0], x1[1], x2[0], x2[1], d[0], d[1], m, s)
+        new, saturated = update(current, x1[0], x1[1], x2[0], x2[1], d[0], d[1], m, s,
+                                dither=self.dither)
+        self.dither = dither_advance(self.dither)
         self.before[bin] = current
         self.state[bin] = new
         output = (bin, new.w1r, new.w1i, new.w2r, new.w2i, new.e)
@@ -261,6 +313,7 @@ class TrackerModel:
                                            w1r=new.w1r, w1i=new.w1i, w2r=new.w2r, w2i=new.w2i,
                                            e=new.e, r=new.r)
         self.before.clear()
+        self.dither = DITHER_SEED
 
 
 # ----------------------------------------------------------------------------
@@ -389,9 +442,9 @@ class TwoBranchChannel:
         return h1 * scale, h2 * scale, error
 
 
-def state_values(state):
+def state_values(state, m=4):
     """Returns the state of a bin as real numbers."""
-    p_scale = 1 << P_FRAC
+    p_scale = 1 << p_frac(m)
     w_scale = 1 << W_FRAC
     return {
         "p11": state.p11 / p_scale, "p22": state.p22 / p_scale,
@@ -422,7 +475,7 @@ def convergence(m, s=4, p0=1 << P_FRAC, snr_db=20.0, gains=(0.4, 0.3j), amplitud
     weight_error = []
     error_ratio = []
     for bin in bins:
-        values = state_values(tracker.state[bin])
+        values = state_values(tracker.state[bin], m)
         w1, w2, mmse = channel.mmse(bin)
         distance = abs(values["w1"] - w1) ** 2 + abs(values["w2"] - w2) ** 2
         weight_error.append(math.sqrt(distance / (abs(w1) ** 2 + abs(w2) ** 2)))
@@ -433,7 +486,7 @@ def convergence(m, s=4, p0=1 << P_FRAC, snr_db=20.0, gains=(0.4, 0.3j), amplitud
         "e_over_mmse": sum(error_ratio) / len(bins),
         "mmse": mmse,
         "sat_fraction": sum(saturated[-tail:]) / (tail * len(bins)),
-        "p11": state_values(tracker.state[bins[0]])["p11"],
+        "p11": state_values(tracker.state[bins[0]], m)["p11"],
     }
 
 

@@ -215,6 +215,8 @@ module rls_tracker import trk_schedule_pkg::*; #(
   logic signed [17:0]            s22;
   logic signed [17:0]            s12r;
   logic signed [17:0]            s12i;
+  logic                          s11_over;
+  logic                          s22_over;
   logic [MUL_COUNT-1:0][17:0]    operand_a;
   logic [MUL_COUNT-1:0][17:0]    operand_b;
   logic [MUL_COUNT-1:0][35:0]    product;
@@ -296,7 +298,9 @@ module rls_tracker import trk_schedule_pkg::*; #(
     .s11         (s11),
     .s22         (s22),
     .s12r        (s12r),
-    .s12i        (s12i)
+    .s12i        (s12i),
+    .s11_over    (s11_over),
+    .s22_over    (s22_over)
   );
 
   trk_recip #(.MUL_COUNT(MUL_COUNT)) u_recip (
@@ -339,6 +343,8 @@ module rls_tracker import trk_schedule_pkg::*; #(
     .wgt2_q       (wgt2_q),
     .psd_q        (psd_q),
     .rr           (rr),
+    .s11_over     (s11_over),
+    .s22_over     (s22_over),
     .pdiag_data   (pdiag_data),
     .poff_data    (poff_data),
     .wgt1_data    (wgt1_data),

@@ -32,7 +32,9 @@ module trk_accum import trk_schedule_pkg::*; #(
   output logic signed [17:0]            s11,
   output logic signed [17:0]            s22,
   output logic signed [17:0]            s12r,
-  output logic signed [17:0]            s12i
+  output logic signed [17:0]            s12i,
+  output logic                          s11_over,
+  output logic                          s22_over
 );
 
   // --------------------------------------------------------------------------
@@ -153,6 +155,7 @@ module trk_accum import trk_schedule_pkg::*; #(
   // --------------------------------------------------------------------------
 
   logic [TARGETS-1:0][17:0] result;
+  logic [1:0]               over_flag;
 
   for (genvar t = 0; t < TARGETS; t++) begin : g_target
     localparam int WIDTH = sum_width(t);
@@ -166,13 +169,16 @@ module trk_accum import trk_schedule_pkg::*; #(
     logic [TERMS-1:0][WIDTH-1:0]       term;
     logic                              result_clk;
 
-    // e starts from d << 13, every other target from zero
+    // e starts from d << 13, every other target from zero, and each from
+    // half an LSB of its result so that the shift rounds
+    localparam logic signed [WIDTH-1:0] HALF = WIDTH'(1) <<< (shift_of(t) - 1);
+
     if (t == 4) begin : g_init_re
-      assign initial_value = WIDTH'(signed'(reference[D_TAPS-1][23:12])) <<< 13;
+      assign initial_value = (WIDTH'(signed'(reference[D_TAPS-1][23:12])) <<< 13) + HALF;
     end else if (t == 5) begin : g_init_im
-      assign initial_value = WIDTH'(signed'(reference[D_TAPS-1][11:0])) <<< 13;
-    end else begin : g_init_zero
-      assign initial_value = '0;
+      assign initial_value = (WIDTH'(signed'(reference[D_TAPS-1][11:0])) <<< 13) + HALF;
+    end else begin : g_init_half
+      assign initial_value = HALF;
     end
 
     for (genvar k = 0; k < TERMS; k++) begin : g_term
@@ -239,7 +245,20 @@ module trk_accum import trk_schedule_pkg::*; #(
       value <= saturate(36'(sum >>> shift_of(t)), saturation_bits(t));
 
     assign result[t] = value;
+
+    // S11 and S22 are never negative, so only their upper bound can be hit
+    if (t == 10 || t == 11) begin : g_over
+      logic over;
+
+      always_ff @(posedge result_clk)
+        over <= (sum >>> shift_of(t)) > signed'(WIDTH'(131071));
+
+      assign over_flag[t - 10] = over;
+    end
   end
+
+  assign s11_over = over_flag[0];
+  assign s22_over = over_flag[1];
 
   assign u1r  = result[0][16:0];
   assign u1i  = result[1][16:0];
@@ -260,8 +279,9 @@ module trk_accum import trk_schedule_pkg::*; #(
   // Quadratic form and denominator
   // --------------------------------------------------------------------------
 
-  // All four q products arrive together. den = 2^24 - 2^(24 - m) + max(q, 0)
-  // takes two adders side by side so the clamp does not follow a carry chain.
+  // All four q products arrive together. den = 2^F - 2^(F - m) + max(q, 0)
+  // with F = 20, 21, 23 or 24 for m = 2 to 5 takes two adders side by side,
+  // so the clamp does not follow a carry chain.
   localparam int Q_CYCLE = product_cycle(SCHEDULE, OP_Q_11);
 
   logic signed [35:0] p11_term;
@@ -277,7 +297,14 @@ module trk_accum import trk_schedule_pkg::*; #(
   assign p22_term  = signed'(product[op_mul(SCHEDULE, OP_Q_22)]);
   assign p12r_term = signed'(product[op_mul(SCHEDULE, OP_Q_12R)]);
   assign p12i_term = signed'(product[op_mul(SCHEDULE, OP_Q_12I)]);
-  assign offset    = (36'd1 << 24) - (36'd1 << (5'd24 - 5'(context_m[(Q_CYCLE - 1) / INTERVAL])));
+  always_comb begin
+    case (context_m[(Q_CYCLE - 1) / INTERVAL])
+      4'd2:    offset = (36'd1 << 20) - (36'd1 << 18);
+      4'd3:    offset = (36'd1 << 21) - (36'd1 << 18);
+      4'd4:    offset = (36'd1 << 23) - (36'd1 << 19);
+      default: offset = (36'd1 << 24) - (36'd1 << 19);
+    endcase
+  end
 
   assign q       = p11_term + p22_term + (p12r_term <<< 1) - (p12i_term <<< 1);
   assign den_sum = p11_term + p22_term + (p12r_term <<< 1) - (p12i_term <<< 1) + offset;

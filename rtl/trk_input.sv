@@ -166,9 +166,10 @@ module trk_input import trk_schedule_pkg::*; #(
 
   localparam int LEVELS = level_count();
 
+  // sign extension of both products, and half an LSB of the 2^-7 scaling
   function automatic logic [WIDTH-1:0] sign_constant();
     logic [WIDTH-1:0] sum;
-    sum = '0;
+    sum = WIDTH'(64);
     for (int i = 0; i < DIGITS; i++)
       sum = sum - (WIDTH'(2) << (2 * i + 12));   // two products per tree
     return sum;
@@ -279,7 +280,7 @@ module trk_input import trk_schedule_pkg::*; #(
   end
 
   // --------------------------------------------------------------------------
-  // Final adds, scaled by 2^-7
+  // Final adds, rounded to 2^-7
   // --------------------------------------------------------------------------
 
   logic [TARGETS-1:0][WIDTH-1:0] total;
@@ -290,7 +291,8 @@ module trk_input import trk_schedule_pkg::*; #(
     assign total[t] = sum_q[t] + carry_q[t];
   end
 
-  assign power = sum_q[0] + carry_q[0] + sum_q[1] + carry_q[1];
+  // a1 and a2 each carry the rounding half, so one is taken off
+  assign power = sum_q[0] + carry_q[0] + sum_q[1] + carry_q[1] - WIDTH'(64);
 
   clock_gate u_product_gate (
     .clk         (clk),

@@ -52,9 +52,9 @@ module trk_recip import trk_schedule_pkg::*; #(
   // Normalize and look up the seed
   // --------------------------------------------------------------------------
 
-  // den is below 2^34 and at least 3 * 2^22, so its leading one is at bit 23
-  // to 33. exponent holds L - 23, so the weight and P shifts are 17 + exponent
-  // and 20 + exponent.
+  // den is below 2^34 and at least 3 * 2^18, so its leading one is at bit 19
+  // to 33. exponent holds L - 19, so the weight and P shifts are 13 + exponent
+  // and 16 + exponent.
   logic [3:0]  lead;
   logic [16:0] normalized;
   logic        seed_clk;
@@ -62,22 +62,12 @@ module trk_recip import trk_schedule_pkg::*; #(
 
   always_comb begin
     lead = 4'd0;
-    for (int l = 1; l <= 10; l++)
-      if (den[23 + l])
+    for (int l = 1; l <= 14; l++)
+      if (den[19 + l])
         lead = 4'(l);
   end
 
-  assign normalized = (lead == 4'd10) ? den[33:17]
-                    : (lead == 4'd9)  ? den[32:16]
-                    : (lead == 4'd8)  ? den[31:15]
-                    : (lead == 4'd7)  ? den[30:14]
-                    : (lead == 4'd6)  ? den[29:13]
-                    : (lead == 4'd5)  ? den[28:12]
-                    : (lead == 4'd4)  ? den[27:11]
-                    : (lead == 4'd3)  ? den[26:10]
-                    : (lead == 4'd2)  ? den[25:9]
-                    : (lead == 4'd1)  ? den[24:8]
-                    : den[23:7];
+  assign normalized = 17'(den >> (5'd3 + 5'(lead)));
 
   clock_gate u_seed_gate (
     .clk         (clk),

@@ -69,7 +69,7 @@ module trk_sched import trk_schedule_pkg::*; #(
   logic [TAPS-1:0] context_clk;
   logic [3:0]      start_m;
 
-  assign start_m = (cfg_m < 4'd2) ? 4'd2 : cfg_m;
+  assign start_m = (cfg_m < 4'd2) ? 4'd2 : (cfg_m > 4'd5) ? 4'd5 : cfg_m;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -30,6 +30,8 @@ module trk_update import trk_schedule_pkg::*; #(
   input  logic [31:0]                   wgt2_q,
   input  logic [31:0]                   psd_q,
   input  logic [17:0]                   rr,
+  input  logic                          s11_over,
+  input  logic                          s22_over,
 
   output logic [31:0]                   pdiag_data,
   output logic [31:0]                   poff_data,
@@ -95,12 +97,25 @@ module trk_update import trk_schedule_pkg::*; #(
     return (cycle - RN_READY) / INTERVAL;
   endfunction
 
-  function automatic logic [15:0] saturate16(input logic signed [20:0] value);
-    if (value > 21'sd32767)
+  function automatic logic [15:0] saturate16(input logic signed [24:0] value);
+    if (value > 25'sd32767)
       return 16'h7fff;
-    if (value < -21'sd32768)
+    if (value < -25'sd32768)
       return 16'h8000;
     return value[15:0];
+  endfunction
+
+  // 31 steps of x^31 + x^28 + 1, so that every update draws fresh bits
+  function automatic logic [30:0] dither_next(input logic [30:0] state);
+    logic [30:0] next;
+    next = state;
+    for (int i = 0; i < 31; i++)
+      next = {next[29:0], next[30] ^ next[27]};
+    return next;
+  endfunction
+
+  function automatic logic [14:0] dither_mask(input logic [3:0] s);
+    return 15'((16'd1 << s) - 16'd1);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -167,7 +182,30 @@ module trk_update import trk_schedule_pkg::*; #(
   end
 
   // --------------------------------------------------------------------------
-  // Error power: dE = e'r^2 + e'i^2 - (E << 7)
+  // Dither for the power smoothing
+  // --------------------------------------------------------------------------
+
+  // One draw for each update, taken from E_FIRST to E_LAST and advanced at
+  // E_LAST. Bins pass E_LAST in start order, so the draws follow the bins.
+  logic [30:0] dither;
+  logic        dither_clk;
+
+  clock_gate u_dither_gate (
+    .clk         (clk),
+    .enable      (live_data[E_LAST]),
+    .test_enable (test_enable),
+    .gated_clk   (dither_clk)
+  );
+
+  always_ff @(posedge dither_clk or negedge rst_n) begin
+    if (!rst_n)
+      dither <= 31'h2f5a_c3e1;
+    else
+      dither <= dither_next(dither);
+  end
+
+  // --------------------------------------------------------------------------
+  // Error power: dE = e'r^2 + e'i^2 + 64 + ((dither - E) << 7)
   // --------------------------------------------------------------------------
 
   logic signed [29:0] e_base;
@@ -177,8 +215,10 @@ module trk_update import trk_schedule_pkg::*; #(
   logic signed [29:0] e_im_term;
   logic signed [29:0] e_delta;
   logic               e_delta_clk;
+  logic [14:0]        e_dither;
 
-  assign e_initial = -(30'(psd_chain[read_tap(E_FIRST)][15:0]) << 7);
+  assign e_dither  = dither[14:0] & dither_mask(context_s[context_tap(E_FIRST)]);
+  assign e_initial = ((30'(e_dither) - 30'(psd_chain[read_tap(E_FIRST)][15:0])) <<< 7) + 30'sd64;
 
   if (E_FIRST == E_LAST) begin : g_e_single
     assign e_re_term = 30'(product[op_mul(SCHEDULE, OP_E_RE)]);
@@ -222,25 +262,20 @@ module trk_update import trk_schedule_pkg::*; #(
   always_ff @(posedge e_delta_clk) e_delta <= e_sum;
 
   // --------------------------------------------------------------------------
-  // Received power difference, one cycle ahead of the output stage
+  // Received power difference, with the same draw as E
   // --------------------------------------------------------------------------
 
   logic [17:0]        r_received;
   logic [15:0]        r_previous;
+  logic [14:0]        r_dither;
   logic signed [18:0] r_delta;
-  logic               r_delta_clk;
 
-  assign r_received = rr_chain[read_tap(OUT - 1)];
-  assign r_previous = psd_chain[read_tap(OUT - 1)][31:16];
+  assign r_received = rr_chain[read_tap(E_LAST)];
+  assign r_previous = psd_chain[read_tap(E_LAST)][31:16];
+  assign r_dither   = dither[29:15] & dither_mask(context_s[context_tap(E_LAST)]);
 
-  clock_gate u_r_delta_gate (
-    .clk         (clk),
-    .enable      (live_data[OUT - 1]),
-    .test_enable (test_enable),
-    .gated_clk   (r_delta_clk)
-  );
-
-  always_ff @(posedge r_delta_clk) r_delta <= signed'({1'b0, r_received}) - signed'({3'd0, r_previous});
+  always_ff @(posedge e_delta_clk)
+    r_delta <= signed'({1'b0, r_received}) - signed'({3'd0, r_previous}) + signed'({4'd0, r_dither});
 
   // --------------------------------------------------------------------------
   // Output stage: weights, E and R
@@ -266,19 +301,20 @@ module trk_update import trk_schedule_pkg::*; #(
   assign e_old        = psd_chain[read_tap(OUT)][15:0];
   assign r_old        = psd_chain[read_tap(OUT)][31:16];
 
-  // w1r w1i w2r w2i, real part in the low half of each SRAM word
+  // w1r w1i w2r w2i, real part in the low half of each SRAM word. The
+  // product is shifted one bit short, and that bit rounds as a carry in.
   for (genvar k = 0; k < 4; k++) begin : g_weight
     logic signed [35:0] full;
-    logic signed [18:0] change;
-    logic signed [20:0] sum;
+    logic signed [23:0] scaled;
+    logic signed [24:0] sum;
     logic signed [15:0] old;
 
     assign old       = signed'(w_old[k * 16 +: 16]);
     assign full      = signed'(product[op_mul(SCHEDULE, w_op(k))]);
-    assign change    = 19'((full >>> 17) >>> out_exponent);
-    assign sum       = 21'(old) + 21'(change);
+    assign scaled    = 24'((full >>> 12) >>> out_exponent);
+    assign sum       = 25'(old) + 25'(scaled >>> 1) + 25'(scaled[0]);
     assign w_new[k]  = saturate16(sum);
-    assign w_over[k] = (sum > 21'sd32767) | (sum < -21'sd32768);
+    assign w_over[k] = (sum > 25'sd32767) | (sum < -25'sd32768);
   end
 
   assign e_wide = signed'({6'd0, e_old}) + 22'(e_delta >>> (5'd7 + 5'(out_s)));
@@ -308,27 +344,30 @@ module trk_update import trk_schedule_pkg::*; #(
   end
 
   // --------------------------------------------------------------------------
-  // Inverse correlation: A = P - (rn S' >> (21 + ed)), B = A / lambda
+  // Inverse correlation: A = P - rn S' >> (16 + exponent), B = A / lambda
   // --------------------------------------------------------------------------
 
   logic [3:0][19:0] a_value;
   logic [3:0][20:0] b_value;
+  logic [3:0][15:0] kept_value;
+  logic [1:0]       gain_over;
 
   // P11 P22 P12r P12i
   for (genvar k = 0; k < 4; k++) begin : g_element
     localparam int CYCLE = product_cycle(SCHEDULE, p_op(k));
+    localparam int ISSUE = CYCLE - 3;
 
     logic signed [35:0] full;
     logic signed [19:0] old;
-    logic signed [19:0] decrement;
+    logic signed [20:0] scaled;
     logic [3:0]         m;
     logic               a_clk;
     logic               b_clk;
 
-    assign full      = signed'(product[op_mul(SCHEDULE, p_op(k))]);
-    assign old       = 20'(signed'(p_chain[read_tap(CYCLE)][k * 16 +: 16]));
-    assign decrement = 20'((full >>> 20) >>> exponent[exponent_tap(CYCLE)]);
-    assign m         = context_m[context_tap(CYCLE + 1)];
+    assign full   = signed'(product[op_mul(SCHEDULE, p_op(k))]);
+    assign old    = 20'(signed'(p_chain[read_tap(CYCLE)][k * 16 +: 16]));
+    assign scaled = 21'((full >>> 15) >>> exponent[exponent_tap(CYCLE)]);
+    assign m      = context_m[context_tap(CYCLE + 1)];
 
     clock_gate u_a_gate (
       .clk         (clk),
@@ -346,35 +385,97 @@ module trk_update import trk_schedule_pkg::*; #(
 
     logic signed [19:0] a;
     logic signed [20:0] b;
+    logic signed [15:0] kept;
+    logic signed [20:0] step_m;
+    logic signed [20:0] step_2m;
 
-    always_ff @(posedge a_clk) a <= old - decrement;
+    always_ff @(posedge a_clk) begin
+      a    <= old - 20'(scaled >>> 1) - 20'(scaled[0]);
+      kept <= old[15:0];
+    end
 
-    always_ff @(posedge b_clk) b <= 21'(a) + 21'(a >>> m) + 21'(a >>> {m, 1'b0});
+    // A >> m and A >> 2m, each rounded by its last bit
+    assign step_m  = 21'(a) >>> (m - 4'd1);
+    assign step_2m = 21'(a) >>> ({m, 1'b0} - 5'd1);
 
-    assign a_value[k] = a;
-    assign b_value[k] = b;
+    always_ff @(posedge b_clk)
+      b <= 21'(a) + (step_m >>> 1) + 21'(step_m[0]) + (step_2m >>> 1) + 21'(step_2m[0]);
+
+    assign a_value[k]    = a;
+    assign b_value[k]    = b;
+    assign kept_value[k] = kept;
+
+    // S11 and S22 too large for their 18 bits: the update is dropped and P
+    // is divided by 4, so that a P grown during a fade comes back in range.
+    if (k < 2) begin : g_over
+      logic issue_clk;
+      logic issue_over;
+      logic over;
+
+      clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (live_data[ISSUE]),
+        .test_enable (test_enable),
+        .gated_clk   (issue_clk)
+      );
+
+      always_ff @(posedge issue_clk) issue_over <= (k == 0) ? s11_over : s22_over;
+      always_ff @(posedge a_clk) over <= issue_over;
+
+      assign gain_over[k] = over;
+    end
   end
 
   // --------------------------------------------------------------------------
   // P selection, write data and monitor
   // --------------------------------------------------------------------------
 
-  // If any element leaves the 16-bit range, all four skip the division.
-  logic [3:0]       b_fits;
-  logic             divide;
-  logic [3:0][15:0] p_new;
-  logic             select_init;
-  logic [15:0]      select_p0;
-  logic             select_clk;
+  // If any B leaves the 16-bit range, all four take A pulled a quarter of
+  // the way towards half its trace times the identity. That keeps P
+  // positive definite and lets its small eigenvalue grow during a fade.
+  logic [3:0]         b_fits;
+  logic               divide;
+  logic               shrink;
+  logic [3:0][15:0]   p_new;
+  logic signed [21:0] trace_sum;
+  logic signed [21:0] trace_part;
+  logic               select_init;
+  logic [15:0]        select_p0;
+  logic [3:0]         select_m;
+  logic signed [16:0] p0_scaled;
+  logic               select_clk;
+
+  assign trace_sum  = 22'(signed'(a_value[0])) + 22'(signed'(a_value[1])) + 22'sd4;
+  assign trace_part = trace_sum >>> 3;
 
   for (genvar k = 0; k < 4; k++) begin : g_select
+    logic signed [21:0] mixed;
+    logic signed [16:0] quarter;
+
     assign b_fits[k] = (signed'(b_value[k]) <= 21'sd32767) & (signed'(b_value[k]) >= -21'sd32768);
-    assign p_new[k]  = divide ? b_value[k][15:0] : saturate16(21'(signed'(a_value[k])));
+    assign mixed     = 22'(signed'(a_value[k])) - ((22'(signed'(a_value[k])) + 22'sd2) >>> 2)
+                     + ((k < 2) ? trace_part : 22'sd0);
+    assign quarter   = (17'(signed'(kept_value[k])) + 17'sd2) >>> 2;
+    assign p_new[k]  = shrink ? quarter[15:0]
+                     : divide ? b_value[k][15:0]
+                     : saturate16(25'(mixed));
   end
 
   assign divide      = &b_fits;
+  assign shrink      = |gain_over;
   assign select_init = context_init[context_tap(P_SELECT)];
   assign select_p0   = context_p0[context_tap(P_SELECT)];
+  assign select_m    = context_m[context_tap(P_SELECT)];
+
+  // p0 is given with 9 fraction bits, P holds 5, 6, 8 or 9 for m = 2 to 5
+  always_comb begin
+    case (select_m)
+      4'd2:    p0_scaled = (17'(signed'(select_p0)) + 17'sd8) >>> 4;
+      4'd3:    p0_scaled = (17'(signed'(select_p0)) + 17'sd4) >>> 3;
+      4'd4:    p0_scaled = (17'(signed'(select_p0)) + 17'sd1) >>> 1;
+      default: p0_scaled = 17'(signed'(select_p0));
+    endcase
+  end
 
   clock_gate u_select_gate (
     .clk         (clk),
@@ -384,7 +485,7 @@ module trk_update import trk_schedule_pkg::*; #(
   );
 
   always_ff @(posedge select_clk) begin
-    pdiag_data <= select_init ? {select_p0, select_p0} : {p_new[1], p_new[0]};
+    pdiag_data <= select_init ? {p0_scaled[15:0], p0_scaled[15:0]} : {p_new[1], p_new[0]};
     poff_data  <= select_init ? 32'd0 : {p_new[3], p_new[2]};
   end
 
@@ -401,7 +502,7 @@ module trk_update import trk_schedule_pkg::*; #(
     mon_bin <= context_bin[context_tap(P_SELECT)];
     mon_e   <= psd_data[15:0];
     mon_r   <= psd_data[31:16];
-    mon_sat <= w_saturated | ~divide;
+    mon_sat <= w_saturated | ~divide | shrink;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

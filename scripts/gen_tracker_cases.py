@@ -93,7 +93,8 @@ class Case:
     def data(self, bin, x1, x2, d, gap=0):
         trace = {}
         state = self.tracker.state[bin]
-        new, saturated = model.update(state, *x1, *x2, *d, self.m, self.s, trace=trace)
+        new, saturated = model.update(state, *x1, *x2, *d, self.m, self.s,
+                                      dither=self.tracker.dither, trace=trace)
         output, monitor = self.tracker.process(False, bin, x1, x2, d, self.m, self.s, self.p0)
         assert output[1:] == (new.w1r, new.w1i, new.w2r, new.w2i, new.e)
         self.note(state, new, saturated, trace)
@@ -139,13 +140,14 @@ class Case:
 
         meff = model.m_effective(self.m)
         hit("q < 0", trace["q"] < 0)
-        hit(f"ed {trace['ed']}")
+        hit(f"lead {trace['lead']}")
         for part, value in enumerate(trace["u"]):
             hit(f"u'{part} clamped", value in ((1 << 16) - 1, -(1 << 16)))
         hit("e' saturated", any(v in (8191, -8192) for v in trace["e"]))
         hit("t' saturated", any(v in ((1 << 17) - 1, -(1 << 17)) for v in trace["t"]))
         hit("S' saturated", any(v in ((1 << 17) - 1, -(1 << 17)) for v in trace["S"]))
         hit("B over 16 bits", not all(model.fits(b, 16) for b in trace["B"]))
+        hit("gain over", trace["gain_over"])
         hit("w saturated", trace["w_over"])
         hit("w saturated alone", trace["w_over"] and all(model.fits(b, 16) for b in trace["B"]))
         hit("E clamped", new.e == 65535)
@@ -251,7 +253,7 @@ def largest_denominator(case, bins, rounds=40):
 
     With x2 = -x1 only the other direction is trained. Each bin takes the
     fastest forgetting for which B still fits, so P climbs to within a few
-    LSB of its rails, and the final input gives q near 512 and ed = 9.
+    LSB of its rails, and the final input gives a leading one at bit 32 (bit 31 for odd bins).
     """
     corner = (-2048, -2048)
     inputs = [(-1800, 600), (700, 1500), (-1200, -1100), (1900, -300)]
@@ -262,7 +264,7 @@ def largest_denominator(case, bins, rounds=40):
                 continue
             trace = {}
             model.update(case.tracker.state[bin], *corner, *corner, 0, 0, 9, case.s, trace=trace)
-            if trace["ed"] == 9:
+            if trace["lead"] >= 32 - index % 2:
                 case.config(m=9)
                 case.data(bin, corner, corner, (2047, -2048))
                 pending.remove(bin)
@@ -278,7 +280,7 @@ def largest_denominator(case, bins, rounds=40):
             case.config(m=m)
             case.data(bin, x1, x2, d)
     if pending:
-        raise SystemExit(f"ed 9 not reached for bins {pending}")
+        raise SystemExit(f"leading bit 31 or 32 not reached for bins {pending}")
 
 
 def weight_saturation(case, bins, rounds=18):
@@ -298,7 +300,8 @@ def weight_saturation(case, bins, rounds=18):
 
 def rounding_steps(case, rng, bins, wanted=8, tries=40000):
     """Bins whose S12i product sum lies less than 64 LSB under a step of its
-    shift by 13, with the P12i decrement also on a step of its own shift.
+    rounded shift by 13, with the P12i decrement also on a step of its own
+    rounded shift.
 
     Inputs at a third of full scale keep den under 1 after an init with
     p0 = 1, so the decrement takes rn >> 20 per LSB of S12i and often moves.
@@ -315,11 +318,12 @@ def rounding_steps(case, rng, bins, wanted=8, tries=40000):
         model.update(case.tracker.state[bin], *x1, *x2, *d, case.m, case.s, trace=trace)
         u1r, u1i, u2r, u2i = trace["u"]
         total = u1i * u2r - u1r * u2i
-        shift = 21 + trace["ed"]
+        shift = trace["lead"] - 3
         s12i = trace["S"][3]
-        if total % 8192 < 8128 or not -(1 << 17) <= s12i < (1 << 17) - 1:
+        if (total + 4096) % 8192 < 8128 or not -(1 << 17) <= s12i < (1 << 17) - 1:
             continue
-        if (trace["rn"] * (s12i + 1)) >> shift == (trace["rn"] * s12i) >> shift:
+        if (model.shift_round(trace["rn"] * (s12i + 1), shift)
+                == model.shift_round(trace["rn"] * s12i, shift)):
             continue
         case.data(bin, x1, x2, d)
         case.data(bin, full_scale(rng), full_scale(rng), full_scale(rng))
@@ -536,8 +540,8 @@ def main():
     print(f"{len(CASES)} cases, {total} lines")
 
     required = ["q < 0"] + [f"u'{part} clamped" for part in range(4)] + [ "e' saturated", "t' saturated", "S' saturated",
-                "B over 16 bits", "w saturated", "w saturated alone", "E clamped", "R clamped", "m < 2",
-                "A >> 2m non-zero"] + [f"ed {e}" for e in range(-1, 10)] + [
+                "B over 16 bits", "gain over", "w saturated", "w saturated alone", "E clamped", "R clamped", "m < 2",
+                "A >> 2m non-zero"] + [f"lead {lead}" for lead in range(19, 33)] + [
                 f"m {m}" for m in range(16)] + [f"s {s}" for s in (0, 15)]
     missing = [name for name in required if name not in corners]
     if missing:
