@@ -419,32 +419,15 @@ signoff-own: $(TRK)/final.gds $(TOP)/final.gds $(VIEWS)
 	sed -i "/^own_checks /d" $(SIGNOFF_OUT)/runtimes.txt 2>/dev/null || true; \
 	printf "%-24s %6d s\n" own_checks $$seconds >> $(SIGNOFF_OUT)/runtimes.txt
 
-# The top's ECO is signed off after the top, whose database is its start,
-# and its own checks run on its layout.
-.PHONY: signoff-eco signoff-eco-own
-signoff-eco: signoff-top eco eco-function
-	$(call signoff_level,lovosice_eco)
-
-signoff-eco-own: eco
-	@mkdir -p $(SIGNOFF_OUT)
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-own-checks > $(SIGNOFF_OUT)/eco-own-checks.log 2>&1 && status=0 || status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	tail -n 1 $(SIGNOFF_OUT)/eco-own-checks.log | tee $(SIGNOFF_OUT)/eco-own-checks.verdict; \
-	echo $$status >> $(SIGNOFF_OUT)/eco-own-checks.verdict; \
-	sed -i "/^eco_own_checks /d" $(SIGNOFF_OUT)/runtimes.txt 2>/dev/null || true; \
-	printf "%-24s %6d s\n" eco_own_checks $$seconds >> $(SIGNOFF_OUT)/runtimes.txt
-
-signoff: signoff-top signoff-own signoff-eco signoff-eco-own
+signoff: signoff-top signoff-own
 	@failed=""; \
-	for name in rls_tracker lovosice lovosice_eco; do \
+	for name in rls_tracker lovosice; do \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/$$name.verdict || failed="$$failed $$name"; \
 	done; \
 	[ "$$(tail -n 1 $(SIGNOFF_OUT)/own-checks.verdict)" = 0 ] || failed="$$failed own-checks"; \
-	[ "$$(tail -n 1 $(SIGNOFF_OUT)/eco-own-checks.verdict)" = 0 ] || failed="$$failed eco-own-checks"; \
 	cat $(TRK)/reports/runtimes.txt $(TOP)/reports/runtimes.txt $(SIGNOFF_OUT)/runtimes.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: not signed off:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and the ECO signed off and every own check passed"
+	echo "signoff: both levels signed off and every own check passed"
 
 # ==========================================================================
 #  Hand-off
@@ -474,10 +457,3 @@ handoff-top: $(TOP)/final.odb $(TOP)/final.gds $(VIEWS)
 	$(call run,$(TOP),handoff_func,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=func $(OPENROAD) flow/handoff.tcl)
 	$(call run,$(TOP),handoff_shift,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=shift $(OPENROAD) flow/handoff.tcl)
 	scripts/handoff.sh lovosice $(TOP) $(HANDOFF)/lovosice
-
-# ==========================================================================
-#  Metal-only ECO of the top
-# ==========================================================================
-include eco/layout.mk
-include eco/function.mk
-include eco/checks.mk

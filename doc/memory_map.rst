@@ -22,12 +22,15 @@ The fields of each word are given below. Formats are (width, fraction bits).
 ==========  ==================  ==================  =========================
 Instance    Bits 31:16          Bits 15:0           Format
 ==========  ==================  ==================  =========================
-u_pdiag     P22                 P11                 (16, 9) signed
-u_poff      Im P12              Re P12              (16, 9) signed
+u_pdiag     P22                 P11                 (16, f) signed
+u_poff      Im P12              Re P12              (16, f) signed
 u_wgt1      Im w1               Re w1               (16, 13) signed
 u_wgt2      Im w2               Re w2               (16, 13) signed
 u_psd       R                   E                   (16, 15) unsigned
 ==========  ==================  ==================  =========================
+
+P has f = 5, 6, 8 or 9 fraction bits for m_eff = 2, 3, 4 or 5 (specification,
+section 2.1).
 
 There are 20 macros in all, five in each tracker and none at the top level.
 
@@ -157,7 +160,7 @@ Each carrier has the four registers below, at 0x040 + 0x10*c.
 ===============  ======  =========  ======  ======  ===================================================
 Register         Bits    Field      Access  Reset   Function
 ===============  ======  =========  ======  ======  ===================================================
-CARRIER_CONFIG   3:0     M          RW      4       forgetting exponent m, lambda = 1 - 2^-max(m, 2),
+CARRIER_CONFIG   3:0     M          RW      4       forgetting exponent m, lambda = 1 - 2^-m_eff,
                                                     supported range 2 to 5, a write above 5
                                                     stores 5 (release 1.3 and later)
 CARRIER_CONFIG   7:4     S          RW      4       smoothing exponent s of E and R
@@ -182,7 +185,7 @@ CARRIER_BLOCK    31:9    --         --      0       reserved
 
 From release 1.3, a write of M above 5 stores 5, so CARRIER_CONFIG reads M
 back as 5 and the core side receives 5 with the next transfer. M of 0 and
-1 are stored as written, and the arithmetic takes max(m, 2). Releases 1.0
+1 are stored as written, and the arithmetic takes m_eff = max(m, 2). Releases 1.0
 to 1.2 store every value of M as written, and the carrier can then lose
 the positive definiteness of P after a few hundred blocks. The ID register
 is the same in every release, so software can tell the two rules apart

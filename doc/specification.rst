@@ -49,14 +49,14 @@ Size at first synthesis                48,166 cells per tracker (38,291
 2. Arithmetic
 =============
 
-All quantities are two's complement integers with an implied binary point.
-A quantity with F fraction bits has the value ``integer * 2^-F``. The format
-of each quantity is given as (width, F). Every product is exact. Rounding
-happens only where this section shows a shift, and every right shift of a
-signed value is arithmetic (floor). ``sat_n(v)`` clamps v to the n-bit signed
-range. Complex quantities hold the real part in the upper half of their
-field. The reference model in ``model/lovosice_model.py`` is bit-true to this
-section.
+All quantities are two's complement integers with an implied binary point. A
+quantity with F fraction bits has the value ``integer * 2^-F``. The format of
+each quantity is given as (width, F). Every product is exact. Rounding happens
+only where this section shows a shift. ``v >> k`` is the floor of ``v *
+2^-k``, and ``rnd(v, k) = (v + 2^(k-1)) >> k`` rounds to nearest, ties
+upwards. ``sat_n(v)`` clamps v to the n-bit signed range. Complex quantities
+hold the real part in the upper half of their field. The reference model in
+``model/lovosice_model.py`` is bit-true to this section.
 
 2.1 Formats
 -----------
@@ -67,32 +67,43 @@ The stored and streamed quantities use the formats below.
 Quantity            Width       F         Range
 ==================  ==========  ========  ====================================
 x1, x2, d           12+12       11        [-1, 1) per component
-P11, P22            16          9         [-64, 64)
-P12                 16+16       9         [-64, 64) per component
+P11, P22            16          f         [-2^(15-f), 2^(15-f))
+P12                 16+16       f         the same per component
 w1, w2              16+16       13        [-4, 4) per component
 E, R                16 (uns.)   15        [0, 2)
 p0 (init value)     16          9         [-64, 64)
 ==================  ==========  ========  ====================================
 
-The forgetting factor is lambda = 1 - 2^-m with ``m_eff = max(m, 2)``, so
-lambda is at least 0.75. The smoothing exponent s (0 to 15) is used as given.
+The forgetting factor is lambda = 1 - 2^-m with ``m_eff = min(max(m, 2), 5)``,
+so lambda lies from 0.75 to 0.969. The smoothing exponent s (0 to 15) is used
+as given.
 
-P settles near 2^-m times the inverse of the received correlation, so its
-largest eigenvalue is about 2^-m divided by the noise power of one branch. The
-range of 64 holds that eigenvalue for m of 5 or more with branch noise 32 dB
-below full scale (20 dB below a mean branch signal power of 0.0625), and for
-m of 4 with 3 dB more noise. Beyond that the P update of section 2.8 holds P below
-its limit.
+P settles near 2^-m times the inverse of the received correlation. Its
+largest eigenvalue is about 2^-m divided by the noise power of one branch, and
+its smallest about 2^-m divided by the signal power of the bin. The fraction
+width f of P follows m_eff, as the table below gives, so that the largest
+eigenvalue keeps a margin of 2.6 (m of 2 and 3) or 1.3 (m of 4 and 5) to the
+range at the operating point, and the smallest keeps 8 or 16 units of 2^-f
+per unit of 2^-m divided by the signal power. The operating point is branch
+noise 32 dB below full scale, 20 dB below a mean branch signal power of
+0.0625 (noise power 6.25e-4 per branch).
+
+=======  ======  =============  ==========================
+m_eff    f       Range of P     Largest eigenvalue at the
+                                operating point
+=======  ======  =============  ==========================
+2        5       1,024          400
+3        6       512            200
+4        8       128            100
+5        9       64             50
+=======  ======  =============  ==========================
 
 The supported range of m is 2 to 5 (lambda from 0.75 to 0.969), which covers
-a channel that changes from block to block. Above it the smallest eigenvalue
-of P falls to a few units of 2^-9, the division by lambda loses its
-increments, and P can become indefinite after a few hundred blocks (the
-reference model shows this from about 100 updates of a bin at m = 8 and 335 at
-m = 6, and none within 3,000 at m = 5). The divergence monitor then reports
-the carrier. From release 1.3 the register field stores 5 for any write
-above 5. Releases 1.0 to 1.2 accept every value, and the arithmetic stays
-as stated for all of them.
+a channel that changes from block to block. From release 1.3 the register
+field stores 5 for any write above 5, and the tracker takes 5 for any m above
+5. A change of m between blocks leaves the stored words of P as they are.
+Since f - m is 3 or 4 at every m, the words then lie within a factor of two
+of the new steady state, and the bins settle again within a few blocks.
 
 2.2 Input stage
 ---------------
@@ -106,34 +117,34 @@ The input stage has its own 12-bit multipliers. It forms exactly
     cr  = x1r*x2r + x1i*x2i                      (25, 22)  c = conj(x1) x2
     ci  = x1r*x2i - x1i*x2r                      (25, 22)
 
-and passes ``a1' = a1 >> 7``, ``a2' = a2 >> 7``, ``cr' = cr >> 7`` and
-``ci' = ci >> 7`` (18, 15) to the shared array. The received-power sample is
-``rr = (a1 + a2) >> 7`` (18, 15).
+and passes ``a1' = rnd(a1, 7)``, ``a2' = rnd(a2, 7)``, ``cr' = rnd(cr, 7)`` and
+``ci' = rnd(ci, 7)`` (18, 15) to the shared array. The received-power sample
+is ``rr = rnd(a1 + a2, 7)`` (18, 15).
 
 2.3 Quadratic form and denominator
 ----------------------------------
 
 ::
 
-    q    = P11*a1' + P22*a2' + 2*(P12r*cr' - P12i*ci')      (F = 24)
+    q    = P11*a1' + P22*a2' + 2*(P12r*cr' - P12i*ci')      (F = f + 15)
     qc   = max(q, 0)
-    den  = 2^24 - 2^(24 - m_eff) + qc                       (F = 24, unsigned)
+    den  = 2^(f+15) - 2^(f+15-m_eff) + qc                   (F = f + 15, unsigned)
 
-q is the quadratic form x^H P x. It is clamped at zero because a saturated P
-can be indefinite, and a negative q could bring den to zero.
+q is the quadratic form x^H P x. The update keeps P positive definite, so q
+is never negative in operation. The clamp at zero stays as a guard, since a
+negative q could bring den to zero.
 
 2.4 Reciprocal
 --------------
 
-den lies in [0.75, 769) for every state, so its leading one is at a bit
-position L from 23 to 33. The reciprocal is formed from a 64-entry seed table
-and one Newton step.
+den lies in [3 * 2^18, 2^34) for every state, so its leading one is at a
+bit position L from 19 to 33. The reciprocal is formed from a 64-entry seed
+table and one Newton step.
 
 ::
 
     L    = position of the leading one of den
     M    = den >> (L - 16)                      (17 bits, 2^16 <= M < 2^17)
-    ed   = L - 24                               (exponent, -1 to 9)
     i    = M[15:10]                             (seed index)
     R0   = seed[i]                              (17, 17)
     R0SQ = square[i]                            (17, 17)
@@ -142,35 +153,39 @@ and one Newton step.
     seed[i]   = floor((2^25 / (129 + 2*i) + 1) / 2)
     square[i] = floor((seed[i]^2 + 2^16) / 2^17)
 
-The reciprocal is r = rn * 2^-17 * 2^-ed. rn lies from 2^16 - 1 to
+The reciprocal is r = rn * 2^-17 * 2^-(L - f - 15). rn lies from 2^16 - 1 to
 2^17 - 1 for every M (it falls one unit below 2^16 for M from 0x1FFFD to
 0x1FFFF), so it fits an 18-bit signed operand. The array multiplies by rn
-and applies the exponent ed as a shift of the product. Because q is at most 3 * 2^32 for any P, den stays
-below 2^34.
+and applies L as a shift of the product. Because q is at most 3 * 2^32 for
+any P, den stays below 2^34.
 
 2.5 Gain vector and a priori error
 ----------------------------------
 
 ::
 
-    u1   = P11*x1 + P12*x2                      (complex, F = 20)
-    u2   = conj(P12)*x1 + P22*x2                (complex, F = 20)
-    u1'  = sat17(u1 >> 7),   u2' = sat17(u2 >> 7)          (17, 13) per part
+    u1   = P11*x1 + P12*x2                      (complex, F = f + 11)
+    u2   = conj(P12)*x1 + P22*x2                (complex, F = f + 11)
+    u1'  = sat17(rnd(u1, 7)),  u2' = sat17(rnd(u2, 7))      (17, f + 4) per part
 
     y    = conj(w1)*x1 + conj(w2)*x2            (complex, F = 24)
     e    = (d << 13) - y                        (complex, F = 24)
-    e'   = sat14(e >> 13)                       (14, 11) per part
+    e'   = sat14(rnd(e, 13))                    (14, 11) per part
 
 2.6 Outer products
 ------------------
 
 ::
 
-    t1   = u1' * conj(e'),  t2 = u2' * conj(e')             (F = 24)
-    t1'  = sat18(t1 >> 10), t2' = sat18(t2 >> 10)           (18, 14) per part
+    t1   = u1' * conj(e'),  t2 = u2' * conj(e')             (F = f + 15)
+    t1'  = sat18(rnd(t1, 10)), t2' = sat18(rnd(t2, 10))     (18, f + 5) per part
 
-    S11  = |u1'|^2,  S22 = |u2'|^2,  S12 = u1' * conj(u2')  (F = 26)
-    S'   = sat18(S >> 13) for S11, S22, S12r, S12i           (18, 13)
+    S11  = |u1'|^2,  S22 = |u2'|^2,  S12 = u1' * conj(u2')  (F = 2f + 8)
+    S'   = sat18(rnd(S, 13)) for S11, S22, S12r, S12i        (18, 2f - 5)
+
+S11 or S22 leaves the 18-bit range only when P is far larger than the
+received power calls for, as after a fade. The update of P then follows
+section 2.8's first rule.
 
 2.7 Weight update
 -----------------
@@ -179,7 +194,7 @@ Each of the four weight components is updated as
 
 ::
 
-    dw   = (rn * t') >> (18 + ed)               (F = 13)
+    dw   = rnd(rn * t', L - 6)                  (F = 13)
     w    = sat16(w + dw)
 
 A weight component that saturates sets the saturation flag of the bin.
@@ -191,14 +206,25 @@ Each of P11, P22, P12r and P12i is updated as
 
 ::
 
-    A    = P - ((rn * S') >> (21 + ed))         (F = 9, wide)
-    B    = A + (A >> m_eff) + (A >> 2*m_eff)    (division by lambda)
+    A    = P - rnd(rn * S', L - 3)                          (F = f, wide)
+    B    = A + rnd(A, m_eff) + rnd(A, 2*m_eff)              (division by lambda)
 
-If every B fits 16 bits, all four B are written. If any B falls outside the
-16-bit range, ``sat16(A)`` is written for all four elements instead and the
-saturation flag of the bin is set. The update then skips the division by
-lambda for that bin, so P keeps its shape during a long fade instead of
-clamping element by element into an indefinite matrix. The series stops at
+The four new elements are chosen together, by the first rule that applies.
+
+1. If S11 or S22 left the 18-bit range (section 2.6), the update of P is
+   dropped and ``rnd(P, 2)`` is written for all four elements. This brings a
+   P grown during a fade back into the range of u' and S' within a few
+   blocks, and dividing a positive definite matrix by four keeps it so.
+2. If every B fits 16 bits, all four B are written.
+3. Otherwise ``sat16(C)`` is written, where ``C = A - rnd(A, 2)`` for P12r
+   and P12i, and ``C = A - rnd(A, 2) + rnd(A11 + A22, 3)`` for P11 and P22.
+   C moves A a quarter of the way towards half its trace times the identity,
+   which lowers its largest eigenvalue, raises its smallest and keeps it
+   positive definite. During a fade P thus grows towards a multiple of the
+   identity, as in exact arithmetic, instead of keeping the small eigenvalue
+   of the channel before the fade.
+
+Rules 1 and 3 set the saturation flag of the bin. The series of B stops at
 the 2^-2m term, which leaves a relative error below 2^-6 at m = 2 and below
 2^-12 at m = 4.
 
@@ -207,18 +233,26 @@ the 2^-2m term, which leaves a relative error below 2^-6 at m = 2 and below
 
 ::
 
-    ee   = (e'r*e'r + e'i*e'i) >> 7             (F = 15)
-    E    = min(65535, E + ((ee - E) >> s))
-    R    = min(65535, R + ((rr - R) >> s))
+    ee   = rnd(e'r*e'r + e'i*e'i, 7)            (F = 15)
+    E    = min(65535, E + ((ee - E + dE) >> s))
+    R    = min(65535, R + ((rr - R + dR) >> s))
 
-The difference is formed at full width before the shift. The noise power on
-the weights stream is the new E.
+The differences are formed at full width before the shift. dE and dR are
+drawn from a dither generator in each tracker, a 31-bit Fibonacci LFSR with
+the polynomial x^31 + x^28 + 1 and the seed 0x2F5AC3E1, set by the core reset.
+It is advanced by 31 steps for every update that is not an init bin, after
+the update has taken its draw. dE is bits 14:0 of the state and dR bits 29:15,
+each masked to their low s bits. The dither makes each step of E and R
+unbiased, so over a long run the mean of E equals the mean of ee and the
+mean of R that of rr, for every s. The noise power on the weights stream is
+the new E.
 
 2.10 Initialization
 -------------------
 
-An init bin writes P11 = P22 = p0, P12 = 0, w1 = w2 = 0 and E = R = 0 to its
-bin. It produces no output and no monitor event.
+An init bin writes P11 = P22 = rnd(p0, 9 - f), P12 = 0, w1 = w2 = 0 and
+E = R = 0 to its bin, so that P starts at p0 times the identity in every
+format. It produces no output and no monitor event.
 
 3. Tracker
 ==========

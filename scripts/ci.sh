@@ -64,12 +64,6 @@ step function-top verdict "$out/function-top.txt" \
   signoff run signoff/lovosice.toml --only lock,design,bench,mutants,coverage --out "$out/so-function-top"
 step xcheck scripts/xcheck.sh
 
-# The ECO's patched register file, model and vectors, its bench and the
-# faults planted in its new logic
-step eco-function make eco-function
-step function-eco verdict "$out/function-eco.txt" \
-  signoff run signoff/lovosice_eco.toml --only lock,design,bench,faults --out "$out/so-function-eco"
-
 # Top synthesis, then the tracker through global placement with the
 # floorplan check and the withdrawn-macro check of both netlists. The top is
 # placed only on a routed tracker, which CI does not build.
