@@ -143,7 +143,7 @@ and one Newton step.
     square[i] = floor((seed[i]^2 + 2^16) / 2^17)
 
 The reciprocal is r = rn * 2^-17 * 2^-ed. rn lies from 2^16 - 1 to
-2^17 - 1 for every M (it falls one unit below 2^16 for M from 0x1FFFD to
+2^17 - 1 for every M (it falls one unit below 2^16 for M =
 0x1FFFF), so it fits an 18-bit signed operand. The array multiplies by rn
 and applies the exponent ed as a shift of the product. Because q is at most 3 * 2^32 for any P, den stays
 below 2^34.

@@ -115,8 +115,8 @@ def reciprocal(den):
     claim((1 << 16) <= mantissa < (1 << 17), "M in [2^16, 2^17)", f"M={mantissa:#x}")
     index = (mantissa >> 10) & 0x3F
     rn = 2 * SEED[index] - ((mantissa * SQUARE[index]) >> 16)
-    # rn falls one LSB under 0.5 for M from 0x1FFFD to 0x1FFFF (0x0FFFF at the
-    # top), so the lower bound checked here is 2^16 - 1.
+    # rn falls one LSB under 0.5 (0x0FFFF) for M = 0x1FFFF, so the lower bound
+    # checked here is 2^16 - 1.
     claim((1 << 16) - 1 <= rn < (1 << 17), "rn in [2^16 - 1, 2^17)", f"rn={rn:#x} M={mantissa:#x}")
     return rn, lead - 24, lead, mantissa
 
