@@ -79,7 +79,8 @@ handshake of that bin (23 to 30 cycles as built). Other traffic is processed
 correctly and back-pressured through ``rx_ready``.
 
 Weights of one carrier leave in the order in which its bins were accepted.
-The order between carriers is free. ``rx_valid`` may be withdrawn at any
+Results of different carriers leave one a cycle in round-robin order, from
+the carrier after the one served last. ``rx_valid`` may be withdrawn at any
 time, and ``rx_data`` is read only in a handshake cycle. ``wt_valid`` stays
 high and ``wt_data`` stable until the handshake.
 
@@ -107,8 +108,11 @@ The outcome of each case below is fixed.
   before the sequence when its ``rx`` handshake comes before the first cycle
   in which INITIALIZING is set in the core domain. Such bins are processed
   and their weights leave normally, ahead of the init bins of the same
-  number. The carrier takes traffic again once INITIALIZED is set (2,048
-  cycles after the start of the sequence, at the built bin interval).
+  number. The carrier takes traffic again once INITIALIZED is set in the
+  core domain, 2,035 to 2,042 ``core_clk`` cycles after the first cycle of
+  the sequence at the built bin interval, because the first init bin waits
+  for the tracker's start slot. Bins of the carrier accepted before the
+  sequence go to the tracker first and lengthen the sequence.
 * A write that requests a configuration transfer while one is in progress.
   The write completes with no wait state and updates the register at once.
   The core side receives it with the next transfer, which starts when the
@@ -169,8 +173,9 @@ Offset          Name               Access  Reset        Write requests a transfe
 0x04C + 0x10*c  CARRIER_BLOCK      RO      0x00000000   never
 ==============  =================  ======  ===========  ==============================
 
-COMMAND reads 0. STATUS reads 0x00000200 (TRANSFER_BUSY set) in the first two
-``hclk`` cycles after ``hresetn`` is released and while the core domain is in
+COMMAND reads 0. The read of STATUS whose address phase is in the first
+``hclk`` cycle after ``hresetn`` is released returns 0x00000200
+(TRANSFER_BUSY set), and so does every read while the core domain is in
 reset. Otherwise its flags follow the core domain through two-flop
 synchronizers and lag it by two to three ``hclk`` cycles. DROPPED and BLOCK
 are copies of core-domain counters, refreshed by a snapshot (Lovosice-CE
@@ -195,22 +200,23 @@ wait in the ``hclk`` domain (section 4.2).
 ---------------------
 
 The divergence monitor of each carrier counts the write-backs of its tracker
-with E > (R >> K) or a saturated P update. A block closes at the write-back of
-bin 255, except while the carrier is initializing. Its count is the number of
-counting write-backs since the previous close or init sequence, including the
-closing one, and saturates at 511. Write-backs are counted rather than bins,
-so a bin repeated within a block counts each time.
+with E > (R >> K) or a saturated weight or P update. A block closes at the
+write-back of bin 255, except while the carrier is initializing. Its count is
+the number of counting write-backs since the previous close or init sequence,
+including the closing one, and saturates at 511. Write-backs are counted
+rather than bins, so a bin repeated within a block counts each time.
 
 When a block closes after the hold-off, BLOCK takes its count, and a
 divergence event is raised if the count has reached LIMIT (count >= LIMIT).
 LIMIT is 9 bits wide, 0 to 511. LIMIT 0 therefore raises an event at every
 block that closes after the hold-off, and a LIMIT above 256 is reached only
 by a block with more than 256 write-backs. The hold-off is HOLDOFF blocks, or
-2^S blocks when HOLDOFF is 0. It is loaded while an init sequence runs, so a
-later change of HOLDOFF or S applies from the next sequence. A block that
-closes within the hold-off raises no event and leaves BLOCK unchanged. K is
-applied at every write-back and LIMIT at every block close, as the core side
-holds them at that time.
+2^S blocks when HOLDOFF is 0. It is loaded in every cycle of an init
+sequence, so the HOLDOFF and S in force when it ends apply, and a later
+change applies from the next sequence. A block that closes within the
+hold-off raises no event and leaves BLOCK unchanged. K is applied at every
+write-back and LIMIT at every block close, as the core side holds them at
+that time.
 
 An event sets DIVERGED[c] a few ``hclk`` cycles after the block closes, and it
 starts the init sequence of the carrier when AUTO_REINIT[c] is set. ``irq`` is
@@ -238,7 +244,8 @@ accepts accesses. STATUS shows CORE_READY low. Writes and commands wait in the
 ``hclk`` domain. After release the fabric side resends the whole
 configuration. Once it has arrived, CONFIG_LOADED is set and every enabled
 carrier is initialized. Pending INIT commands written during the reset are
-delivered with that transfer.
+delivered with that transfer. An INIT command whose transfer is cut by a
+reset of either domain is delivered at most once, and may be lost.
 
 A tracker writes no SRAM word from the moment ``core_rst_n`` is asserted, and
 after the release it writes only for the bins that it starts. A bin in flight
@@ -247,12 +254,19 @@ that it had when the reset was asserted, which depends on the cycle of the
 bin's schedule (Channel Tracker Specification, section 3.2) in which that
 happened, as the table below gives. Every other bin keeps all its words.
 
-=======================  ======================  ==================================
-Reset asserted in cycle  P11, P22, P12           w1, w2, E, R
-=======================  ======================  ==================================
-0 to 18                  old                     old
-19 or 20                 old                     new
-=======================  ======================  ==================================
+=============  =======================  ======================  ======================
+``MUL_COUNT``  Reset asserted in cycle  P11, P22, P12           w1, w2, E, R
+=============  =======================  ======================  ======================
+6 (built)      0 to 18                  old                     old
+6 (built)      19 or 20                 old                     new
+4              0 to 25                  old                     old
+8              0 to 21                  old                     old
+8              22 to 25                 old                     new
+=============  =======================  ======================  ======================
+
+At a ``MUL_COUNT`` of 8 the ``mon_`` event comes one cycle before the P
+writes, so a reset asserted in cycle 25 follows the event and still leaves P
+old.
 
 A carrier takes no data bin after a core reset until its init sequence has
 ended, so from then on each of its 256 bins holds the init words (P11 = P22 =
@@ -293,7 +307,7 @@ in_bin           in     8      bin number
 in_x1            in     24     x1
 in_x2            in     24     x2
 in_d             in     24     reference d
-in_phase         in     3      start slot phase, static
+in_phase         in     3      static start slot, 0 to bin interval minus 1
 out_valid        out    1      weights valid
 out_ready        in     1      weights ready
 out_bin          out    8      bin number

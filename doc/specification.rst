@@ -256,7 +256,8 @@ written in different cycles of the interval.
 ---------------------
 
 Cycle 0 is the start cycle of the bin, in which the SRAM address is
-presented. The chain that sets the latency is as follows.
+presented. The chain that sets the latency at the built ``MUL_COUNT`` of 6
+is as follows.
 
 =====  =========================================================
 Cycle  Event
@@ -285,6 +286,16 @@ covers the two previous start slots. The weights of a bin are visible at
 ``out_valid`` exactly 18 cycles after its start cycle, so the tracker adds 19
 to 26 cycles from its input handshake to ``out_valid``.
 
+The other allowed values of ``MUL_COUNT`` place the late events in the
+cycles below, counted from the same start cycle.
+
+=========  ========  =============  ==============  ==============  ========
+MUL_COUNT  Interval  ``out_valid``  w, E, R writes  ``mon_`` event  P writes
+=========  ========  =============  ==============  ==============  ========
+4          12        24             25              25              25
+8          6         21             21              24              25
+=========  ========  =============  ==============  ==============  ========
+
 3.3 Start slots and hazards
 ---------------------------
 
@@ -303,10 +314,12 @@ four-entry output queue, so the array never stalls. Init bins need no entry.
 3.4 Monitor port
 ----------------
 
-At the write-back of every data bin the tracker presents the bin number, the
-new E and R and the saturation flag on the ``mon_`` port for one cycle. The
-flag covers the P update of the bin, which completes after its weights may
-already have left the output queue, so it cannot travel with the weights.
+For every data bin the tracker presents the bin number, the new E and R and
+the saturation flag on the ``mon_`` port for one cycle. The event comes in
+the cycle of the bin's P writes at a ``MUL_COUNT`` of 4 or 6, and in the
+cycle before them at 8 (section 3.2). The flag is set by a saturated weight
+or P update of the bin. The P update completes after the weights may already
+have left the output queue, so the flag cannot travel with the weights.
 
 3.5 Configuration
 -----------------
