@@ -394,7 +394,8 @@ The first access after each reset is as follows.
   resent and the carrier is enabled and initialized. The register file
   answers throughout. Once CORE_READY shows in STATUS, the fabric side
   resends the configuration after four ``hclk`` cycles, and every enabled
-  carrier initializes in 2,048 ``core_clk`` cycles.
+  carrier then runs the init sequence that the interface specification
+  gives in section 2.3.
 * After ``hresetn`` rises, the AHB-Lite transfer in the first cycle is
   served, and the registers hold their reset values. The core domain keeps
   running with its old configuration until the fabric side sends the reset

@@ -96,9 +96,9 @@ Offset          Name               Access  Reset        Contents
 ==============  =================  ======  ===========  ======================================
 
 Every other address in 0x000 to 0xFFF is unmapped. The reset values are
-those that ``hresetn`` sets. STATUS shows its reset value only in the first
-two ``hclk`` cycles after ``hresetn`` is released, after which its flags
-follow the core domain (section 6.3).
+those that ``hresetn`` sets. The read of STATUS whose address phase is in the
+first ``hclk`` cycle after ``hresetn`` is released returns 0x00000200, and
+later reads follow the core domain (section 6.3).
 
 5. Register Fields
 ==================
@@ -162,7 +162,8 @@ CARRIER_CONFIG   3:0     M          RW      4       forgetting exponent m, lambd
                                                     stores 5 (release 1.3 and later)
 CARRIER_CONFIG   7:4     S          RW      4       smoothing exponent s of E and R
 CARRIER_CONFIG   11:8    K          RW      2       divergence threshold exponent k, a bin counts
-                                                    when E > (R >> k) or its P update saturated
+                                                    when E > (R >> k) or it had a saturated weight
+                                                    or P update
 CARRIER_CONFIG   15:12   --         --      0       reserved
 CARRIER_CONFIG   23:16   HOLDOFF    RW      0       blocks ignored after an init sequence, 0 means
                                                     2^S blocks
@@ -173,7 +174,10 @@ CARRIER_INIT     24:16   LIMIT      RW      64      divergence limit, an event w
                                                     block reaches it
 CARRIER_INIT     31:25   --         --      0       reserved
 CARRIER_DROPPED  15:0    DROPPED    RO      0       bins dropped since the last core reset,
-                                                    saturating at 65535
+                                                    saturating at 65535. A bin is counted when it
+                                                    leaves the ``rx`` skid buffer, which can be later
+                                                    than its handshake while another carrier's bin
+                                                    holds that buffer.
 CARRIER_DROPPED  31:16   --         --      0       reserved
 CARRIER_BLOCK    8:0     BLOCK      RO      0       count of the last block that closed outside the
                                                     hold-off, saturating at 511
@@ -194,8 +198,9 @@ number of counting write-backs since the previous close or init sequence, so
 a repeated bin counts twice. LIMIT 0 therefore gives an event at every block
 that closes after the hold-off, and a LIMIT above 256 is reached only by a
 block with more than 256 write-backs. The hold-off is loaded from HOLDOFF
-and S while the init sequence runs and counts closing blocks, so a later
-change of HOLDOFF or S applies from the next init sequence.
+and S in every cycle of an init sequence, so the HOLDOFF and S in force when
+it ends apply. It then counts closing blocks, and a later change of HOLDOFF
+or S applies from the next init sequence.
 
 5.4 Byte lanes
 --------------
@@ -234,9 +239,9 @@ usual sequence for each carrier c is:
    IRQ_ENABLE[c] as wanted. No INIT command is needed, because the core side
    starts the init sequence of every enabled carrier that is not initialized
    once the configuration has arrived.
-3. Wait until STATUS shows INITIALIZED[c]. The sequence writes the 256 bins
-   in 2,048 ``core_clk`` cycles (about 15.4 us at 133 MHz) after the
-   configuration arrives.
+3. Wait until STATUS shows INITIALIZED[c]. The sequence starts once the
+   configuration has arrived, and its length is given in the Lovosice-CE
+   Interface, section 2.3 (about 15.3 us at 133 MHz).
 
 Bins of carrier c that are accepted before INITIALIZED[c] is set in the core
 domain are dropped and counted in DROPPED. An INIT command re-initializes a
@@ -280,9 +285,9 @@ TRANSFER_BUSY clears before it relies on INITIALIZED[c].
 
 DROPPED and BLOCK are copies of core-domain counters, refreshed by a
 snapshot that crosses to ``hclk`` about every 150 ns at the nominal clocks.
-A read returns a value at most about 300 ns old. All eight counters of one
-snapshot are taken in the same ``core_clk`` cycle. The counters read 0 after
-``hresetn`` until the first snapshot arrives.
+A read returns a value at most 300 ns old at the nominal clocks. All eight
+counters of one snapshot are taken in the same ``core_clk`` cycle. The
+counters read 0 after ``hresetn`` until the first snapshot arrives.
 
 7. Interrupt
 ============
@@ -341,8 +346,9 @@ returns to its reset value, ``irq`` is low, INIT commands not yet sent are
 lost, and divergence events are lost. The core domain keeps running with its
 current configuration. The first transfer after release is served. The
 fabric side then sends the configuration at its reset values, which disables
-all four carriers and clears their INITIALIZED bits. CORE_READY reads 0 for
-the first two ``hclk`` cycles after release, even with the core running.
+all four carriers and clears their INITIALIZED bits. The read of STATUS
+whose address phase is in the first ``hclk`` cycle after release returns
+0x00000200, with CORE_READY at 0 even if the core is running.
 
 8.3 Both resets
 ---------------
