@@ -154,7 +154,7 @@ table and one Newton step.
     square[i] = floor((seed[i]^2 + 2^16) / 2^17)
 
 The reciprocal is r = rn * 2^-17 * 2^-(L - f - 15). rn lies from 2^16 - 1 to
-2^17 - 1 for every M (it falls one unit below 2^16 for M from 0x1FFFD to
+2^17 - 1 for every M (it falls one unit below 2^16 for M =
 0x1FFFF), so it fits an 18-bit signed operand. The array multiplies by rn
 and applies L as a shift of the product. Because q is at most 3 * 2^32 for
 any P, den stays below 2^34.
@@ -290,7 +290,8 @@ written in different cycles of the interval.
 ---------------------
 
 Cycle 0 is the start cycle of the bin, in which the SRAM address is
-presented. The chain that sets the latency is as follows.
+presented. The chain that sets the latency at the built ``MUL_COUNT`` of 6
+is as follows.
 
 =====  =========================================================
 Cycle  Event
@@ -319,15 +320,26 @@ covers the two previous start slots. The weights of a bin are visible at
 ``out_valid`` exactly 18 cycles after its start cycle, so the tracker adds 19
 to 26 cycles from its input handshake to ``out_valid``.
 
+The other allowed values of ``MUL_COUNT`` place the late events in the
+cycles below, counted from the same start cycle.
+
+=========  ========  =============  ==============  ==============  ========
+MUL_COUNT  Interval  ``out_valid``  w, E, R writes  ``mon_`` event  P writes
+=========  ========  =============  ==============  ==============  ========
+4          12        24             25              25              25
+8          6         21             21              24              25
+=========  ========  =============  ==============  ==============  ========
+
 3.3 Start slots and hazards
 ---------------------------
 
 A tracker starts a bin only in its own start slot, once every interval,
 because the array is fully booked while bins are in flight. Its slot counter
 runs from core reset, and tracker c starts when the counter equals its static
-``in_phase`` input, tied to 2c at the top (0, 2, 4 and 6 for an interval of
-8; 0, 2, 4 and 1 for an interval of 6). The four trackers therefore never
-deliver weights in the same cycle.
+``in_phase`` input, tied to 2c at the top (0, 2, 4 and 6). The four
+trackers therefore never deliver weights in the same cycle. The ties suit
+the built interval of 8. A top built for an interval of 6 would need the
+ties 0, 2, 4 and 1, since in_phase must lie from 0 to the interval minus 1.
 
 The input register holds a bin while a bin of the same number is still in
 flight (``in_ready`` low), so a repeated bin reads the state that the earlier
@@ -337,10 +349,12 @@ four-entry output queue, so the array never stalls. Init bins need no entry.
 3.4 Monitor port
 ----------------
 
-At the write-back of every data bin the tracker presents the bin number, the
-new E and R and the saturation flag on the ``mon_`` port for one cycle. The
-flag covers the P update of the bin, which completes after its weights may
-already have left the output queue, so it cannot travel with the weights.
+For every data bin the tracker presents the bin number, the new E and R and
+the saturation flag on the ``mon_`` port for one cycle. The event comes in
+the cycle of the bin's P writes at a ``MUL_COUNT`` of 4 or 6, and in the
+cycle before them at 8 (section 3.2). The flag is set by a saturated weight
+or P update of the bin. The P update completes after the weights may already
+have left the output queue, so the flag cannot travel with the weights.
 
 3.5 Configuration
 -----------------
