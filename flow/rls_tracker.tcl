@@ -25,7 +25,7 @@ set core_margin      {4.80 3.78}
 set utilization      0.53
 # Left empty, the height follows from the synthesized area at the
 # utilization above. The outline frozen with the RTL fixes it here.
-set die_height       {}
+set die_height       1050.84
 
 # Pins
 set pins_script      flow/pins_trk.tcl
