@@ -53,9 +53,11 @@ set core_w [expr {$die_w - 2 * $margin_x}]
 if {$die_height eq ""} {
   set core_h [snap [expr {($cell_area + $macro_area) / $utilization / $core_w}] $row_h]
   set die_h  [expr {$core_h + 2 * $margin_y}]
+  set height_source [format "(%.1f + %.1f) / %.2f / %.2f, up to a row" $cell_area $macro_area $utilization $core_w]
 } else {
   set die_h  $die_height
   set core_h [expr {$die_h - 2 * $margin_y}]
+  set height_source [format "%.2f - 2 x %.2f, from the frozen die height" $die_h $margin_y]
 }
 set derivation [open $build/reports/floorplan_outline.rpt w]
 foreach {label value} [list \
@@ -65,7 +67,7 @@ foreach {label value} [list \
     "macro area um2"           [format "%.1f (%d macros)" $macro_area $macro_count] \
     "utilization"              $utilization \
     "core width um"            [format "%.2f" $core_w] \
-    "core height um"           [format "%.2f = (%.1f + %.1f) / %.2f / %.2f, up to a row" $core_h $cell_area $macro_area $utilization $core_w] \
+    "core height um"           [format "%.2f = %s" $core_h $height_source] \
     "die height um"            [format "%.2f" $die_h] \
     "utilization at start"     [format "%.3f" [expr {($cell_area + $macro_area) / $core_w / $core_h}]]] {
   puts $derivation [format "%-24s %s" $label $value]

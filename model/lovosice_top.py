@@ -192,6 +192,7 @@ class Carrier:
         self.count = 0
         self.holdoff = 0
         self.count_known = True
+        self.tracker.dither = model.DITHER_SEED
 
     def start_init(self):
         if not self.initializing:
@@ -362,11 +363,13 @@ class LovosiceTop:
         if bin in carrier.tainted:
             raise ValueError(f"carrier {c} bin {bin}: used twice in a window")
         state = copy.deepcopy(carrier.tracker.state[bin])
+        dither = carrier.tracker.dither
         words = []
         events = []
         states = []
         for config in (carrier.config, other):
             carrier.tracker.state[bin] = copy.deepcopy(state)
+            carrier.tracker.dither = dither
             output, event = carrier.tracker.process(False, bin, x1, x2, d, config.m, config.s, config.p0)
             words.append(model.output_to_wt(c, output))
             events.append(event)
@@ -380,10 +383,12 @@ class LovosiceTop:
         carrier = self.carriers[c]
         if not carrier.accepts(self.config_loaded):
             raise ValueError(f"carrier {c}: a linked bin must be accepted")
+        dither = carrier.tracker.dither
         words = []
         events = []
         for state in states:
             carrier.tracker.state[bin] = copy.deepcopy(state)
+            carrier.tracker.dither = dither
             output, event = carrier.tracker.process(False, bin, x1, x2, d, carrier.config.m,
                                                     carrier.config.s, carrier.config.p0)
             words.append(model.output_to_wt(c, output))

@@ -187,20 +187,14 @@ module trk_update import trk_schedule_pkg::*; #(
 
   // One draw for each update, taken from E_FIRST to E_LAST and advanced at
   // E_LAST. Bins pass E_LAST in start order, so the draws follow the bins.
+  // The register runs on the free clock, since a gated clock gives no edge
+  // while the core reset is held and the seed would then never load.
   logic [30:0] dither;
-  logic        dither_clk;
 
-  clock_gate u_dither_gate (
-    .clk         (clk),
-    .enable      (live_data[E_LAST]),
-    .test_enable (test_enable),
-    .gated_clk   (dither_clk)
-  );
-
-  always_ff @(posedge dither_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       dither <= 31'h2f5a_c3e1;
-    else
+    else if (live_data[E_LAST])
       dither <= dither_next(dither);
   end
 

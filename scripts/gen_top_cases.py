@@ -308,6 +308,13 @@ def rounds(script, count, carriers=(0, 1, 2, 3), gaps=(2,), latency=True, measur
     return bins
 
 
+def stored_config(word):
+    """Returns the CARRIER_CONFIG value that a word write of word stores."""
+    registers = top.RegisterFile()
+    registers.write(carrier_config(0), word)
+    return registers.config[0]
+
+
 def default_settings(script, carriers=range(top.CARRIERS), limit=256, holdoff=8):
     settings = {}
     for c in carriers:
@@ -316,6 +323,69 @@ def default_settings(script, carriers=range(top.CARRIERS), limit=256, holdoff=8)
         p0 = script.rng.choice((0x0180, 0x0200, 0x0280, 0x0300))
         settings[c] = (config_word(m, s, k=script.rng.randrange(4), holdoff=holdoff), init_word(p0, limit))
     return settings
+
+
+# ----------------------------------------------------------------------------
+# Fading channels
+# ----------------------------------------------------------------------------
+
+QPSK = 362
+NOISE_POWER = 6.25e-4
+FADE_KEEP = 0.99
+FADE_NEW = 0.141
+
+
+def rayleigh(rng):
+    return complex(rng.gauss(0, math.sqrt(0.5)), rng.gauss(0, math.sqrt(0.5)))
+
+
+class FadingBin:
+    """Two Rayleigh branch gains of mean power 1 for one bin, QPSK d."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.gains = [rayleigh(rng), rayleigh(rng)]
+
+    def step(self):
+        self.gains = [FADE_KEEP * g + FADE_NEW * rayleigh(self.rng) for g in self.gains]
+
+    def renew(self):
+        self.gains = [rayleigh(self.rng), rayleigh(self.rng)]
+
+    def sample(self, faded=False):
+        d = (self.rng.choice((-QPSK, QPSK)), self.rng.choice((-QPSK, QPSK)))
+        if faded:
+            return (0, 0), (0, 0), d
+        symbol = model.to_complex(d, model.X_FRAC)
+        sigma = math.sqrt(NOISE_POWER / 2)
+        x = [model.quantize(g * symbol + complex(self.rng.gauss(0, sigma), self.rng.gauss(0, sigma)))
+             for g in self.gains]
+        return x[0], x[1], d
+
+
+class FloatRls:
+    """Double-precision RLS of one bin on the rounded inputs."""
+
+    def __init__(self, m, s, p0):
+        self.forget = 1 - 2.0 ** -m
+        self.smooth = 2.0 ** -s
+        self.p = [[p0, 0j], [0j, p0]]
+        self.w = [0j, 0j]
+        self.e = 0.0
+
+    def update(self, x1, x2, d):
+        x = [model.to_complex(x1, model.X_FRAC), model.to_complex(x2, model.X_FRAC)]
+        u = [self.p[i][0] * x[0] + self.p[i][1] * x[1] for i in range(2)]
+        den = self.forget + (x[0].conjugate() * u[0] + x[1].conjugate() * u[1]).real
+        error = model.to_complex(d, model.X_FRAC) - (self.w[0].conjugate() * x[0] + self.w[1].conjugate() * x[1])
+        self.w = [self.w[i] + u[i] * error.conjugate() / den for i in range(2)]
+        self.p = [[(self.p[i][j] - u[i] * u[j].conjugate() / den) / self.forget for j in range(2)]
+                  for i in range(2)]
+        self.e += (abs(error) ** 2 - self.e) * self.smooth
+
+
+def positive_definite(state):
+    return state.p11 > 0 and state.p11 * state.p22 > state.p12r ** 2 + state.p12i ** 2
 
 
 # ----------------------------------------------------------------------------
@@ -458,6 +528,9 @@ def run_samebin():
     script = Script(14, 500)
     script.start()
     settings = default_settings(script)
+    # Carrier 3 runs at s = 0, where E and R take no dither. The bins that race
+    # its init below leave the number of draws its dither has made unknown.
+    settings[3] = (settings[3][0] & ~0xF0, settings[3][1])
     script.configure(settings, 0x00B)
 
     script.note("same bin in flight")
@@ -550,7 +623,7 @@ def run_samebin():
 
     script.note("saturating stimulus")
     script.write(carrier_config(3), config_word(2, 0, k=0, holdoff=1))
-    script.write(carrier_init(3), init_word(0x0400, 256))
+    script.write(carrier_init(3), init_word(0x7FFF, 256))
     script.command(0x8)
     script.top.settle()
     script.poll_status()
@@ -693,8 +766,8 @@ def run_divergence():
     bins = []
     for number, (x1, d) in enumerate((((700, -300), (700, -300)), ((-1200, 900), (900, -1200)),
                                       ((400, 1000), (401, 1000)))):
-        state = script.top.carriers[2].tracker.state[100 + number]
-        new, saturated = model.update(state, *x1, 0, 0, *d, 4, 0)
+        tracker = script.top.carriers[2].tracker
+        new, saturated = model.update(tracker.state[100 + number], *x1, 0, 0, *d, 4, 0, dither=tracker.dither)
         if saturated or (new.e > new.r) != (number == 2):
             raise ValueError("divergence run: the threshold boundary inputs do not fall as planned")
         bins.append(script.data_bin(2, 100 + number, gap=2, inputs=(x1, (0, 0), d)))
@@ -705,9 +778,10 @@ def run_divergence():
 
     script.note("limit boundary")
     # P starts near its top, so the division by lambda overflows and every
-    # bin counts through its saturation flag alone, with E = 0
-    quiet = ((48, -20), (-36, 32), (0, 0))
-    script.write(carrier_config(3), config_word(2, 1, k=0, holdoff=1))
+    # bin counts through its saturation flag alone, with E = 0. Only m = 5
+    # stores P with 9 fraction bits, where p0 = 0x7FFF is the rail of P.
+    quiet = ((12, -5), (-9, 8), (0, 0))
+    script.write(carrier_config(3), config_word(5, 1, k=0, holdoff=1))
     script.write(carrier_init(3), init_word(0x7FFF, 2))
     script.command(0x8)
     script.top.settle()
@@ -797,7 +871,7 @@ def run_midblock():
     for number in range(window):
         for c in range(4):
             if c in new_config:
-                other = top.CarrierConfig(new_config[c], settings[c][1])
+                other = top.CarrierConfig(stored_config(new_config[c]), settings[c][1])
                 item, states[(c, number)] = script.candidate_bin(c, number, other, group=c // 2)
                 bins.append(item)
             else:
@@ -822,17 +896,22 @@ def run_midblock():
     script.check_dropped()
     script.read(REG_DIVERGED, 0)
 
-    # m below 2 runs as m = 2, and the two p0 values set every bit both ways
+    # The two p0 values set every bit both ways, first at m = 5, where P
+    # keeps all 16 bits of p0, then at m below 2, which runs as m = 2. The
+    # rail of u' is 128 at m = 2, twice the largest p0, so u' can reach it
+    # straight after an init only at m = 5.
     numbers = range(200, 208)
-    for step, p0 in enumerate((0xD5AA, 0x2A55)):
-        script.note(f"p0 {p0:04X}, m below 2")
+    for step, p0 in enumerate((0xD5AA, 0x2A55, 0xD5AA, 0x2A55)):
+        low = step >= 2
+        script.note(f"p0 {p0:04X}, m {'below 2' if low else 5}")
         for c in range(4):
-            script.write(carrier_config(c), config_word((c + step) % 2, c, k=0, holdoff=200))
+            m = (c + step) % 2 if low else 5
+            script.write(carrier_config(c), config_word(m, c, k=0, holdoff=200))
             script.write(carrier_init(c), init_word(p0, 256))
         script.command(0xF)
         script.top.settle()
         script.poll_status()
-        bins = [rail_bins_after_init(script, c, numbers) for c in range(4)]
+        bins = [rail_bins_after_init(script, c, numbers, required=not low) for c in range(4)]
         script.send([item for group in zip(*bins) for item in group])
         for _ in range(2):
             script.send([script.data_bin(c, number, gap=2) for number in numbers for c in range(4)])
@@ -841,7 +920,7 @@ def run_midblock():
     script.read(REG_DIVERGED, 0)
 
     script.note("largest denominators")
-    script.write(carrier_config(1), config_word(6, 0, k=0, holdoff=200))
+    script.write(carrier_config(1), config_word(5, 0, k=0, holdoff=200))
     script.write(carrier_init(1), init_word(0x7FFF, 256))
     script.command(0x2)
     script.top.settle()
@@ -850,19 +929,96 @@ def run_midblock():
     script.drain()
     script.check_dropped()
     script.read(REG_DIVERGED, 0)
+
+    fade_and_smoothing(script)
     script.end()
     return script
 
 
-def largest_denominator_bins(script, c, numbers, probe, rounds=120):
-    """Bins that bring den to its two highest octaves (ed 8 and 9).
+def fade_and_smoothing(script, before=60, fade=100, after=60, settle=48, rounds=12):
+    """A fade at m = 4 and 5, then E at every s of interest at m = 4.
 
-    The probe bin takes full-scale inputs with x1 = x2 straight after the
-    init with P near 64 I, which puts den just over 256. The other bins are
-    trained with x2 = -x1 only, so P climbs towards its rails along x1 = x2
-    while B still fits, and each gets the same full-scale input once that
-    gives ed 9. Of m from 4 to 9, only m = 6 reached ed 9 within 100 rounds
-    in a trial search of the model.
+    Carriers 0 and 1 see a static Rayleigh bin, then x1 = x2 = 0, then a new
+    channel. P must leave 16 bits in the fade, so that the mixed update runs,
+    and every bin must be back without a saturation flag in the last block.
+    Carriers 2 and 3 converge at s = 4 and then step through the values of
+    s, in opposite orders.
+    """
+    numbers = [32 * k + 5 for k in range(8)]
+    rng = random.Random(script.rng.randrange(1 << 30))
+    settings = {
+        0: (config_word(4, 3, k=1, holdoff=1), init_word(0x0200, 256)),
+        1: (config_word(5, 3, k=1, holdoff=1), init_word(0x0200, 256)),
+        2: (config_word(4, 4, k=2, holdoff=1), init_word(0x0200, 256)),
+        3: (config_word(4, 4, k=2, holdoff=1), init_word(0x0200, 256)),
+    }
+    for c, (config, init) in settings.items():
+        script.write(carrier_config(c), config)
+        script.write(carrier_init(c), init)
+    script.command(0xF)
+    script.top.settle()
+    script.poll_status()
+    channels = {(c, n): FadingBin(rng) for c in range(4) for n in numbers}
+
+    def blocks(carriers, count, faded=False, watch=None):
+        bins = []
+        for _ in range(count):
+            for n in numbers:
+                for c in carriers:
+                    x1, x2, d = channels[(c, n)].sample(faded)
+                    tracker = script.top.carriers[c].tracker
+                    config = script.top.carriers[c].config
+                    trace = {}
+                    _, saturated = model.update(tracker.state[n], *x1, *x2, *d, config.m, config.s,
+                                                dither=tracker.dither, trace=trace)
+                    if watch is not None:
+                        watch[(c, n)] = (watch.get((c, n), (False,))[0]
+                                         or not trace["gain_over"] and not all(model.fits(b, 16) for b in trace["B"]),
+                                         saturated)
+                    bins.append(script.data_bin(c, n, gap=2, inputs=(x1, x2, d)))
+        script.send(bins)
+
+    script.note("fade at m 4 and 5")
+    blocks((0, 1), before)
+    mixed = {}
+    blocks((0, 1), fade, faded=True, watch=mixed)
+    for key in mixed:
+        channels[key].renew()
+    recovered = {}
+    blocks((0, 1), after, watch=recovered)
+    script.drain()
+    if not all(hit for hit, _ in mixed.values()):
+        raise ValueError(f"fade: P stays in range for {[key for key, (hit, _) in mixed.items() if not hit]}")
+    if any(saturated for _, saturated in recovered.values()):
+        raise ValueError("fade: a bin still saturates after the new channel")
+
+    script.note("E at every s, m 4")
+    blocks((2, 3), settle)
+    script.drain()
+    order = (0, 2, 4, 5, 6, 15)
+    for step in range(len(order)):
+        for c, s in ((2, order[step]), (3, order[-1 - step])):
+            script.write(carrier_config(c), config_word(4, s, k=2, holdoff=1))
+        script.poll_status(timeout=POLL_TIMEOUT)
+        blocks((2, 3), rounds)
+        script.drain()
+    script.check_dropped()
+    script.read(REG_DIVERGED, 0)
+
+
+def largest_denominator_bins(script, c, numbers, probe, rounds=120, tries=32):
+    """Bins that bring den to its two highest octaves (leading one at 32 and 33).
+
+    The tracker must run at m = 5 from p0 = 0x7FFF, where P is stored with 9
+    fraction bits. The probe bin takes full-scale inputs with x1 = x2 straight
+    after the init with P near 64 I, which puts den just over 256. The other
+    bins are trained with x2 = -x1, so P grows along x1 = x2 by 1/lambda in
+    each update and shrinks across it. Each training bin takes the largest
+    such input that sets no saturation flag. Once every one would, P is near
+    its rails, and the bin takes the input with x2 a little off -x1 that gives
+    the largest den without the flag. A bin gets the full-scale input once
+    that gives a leading one at bit 33, which needs P11, P22 and P12r all
+    within about 60 LSB of the rail.
     """
     rng = script.rng
     tracker = script.top.carriers[c].tracker
@@ -870,34 +1026,55 @@ def largest_denominator_bins(script, c, numbers, probe, rounds=120):
     corner = (-2048, -2048)
     trace = {}
     model.update(tracker.state[probe], *corner, *corner, 0, 0, config.m, config.s, trace=trace)
-    if trace["ed"] != 8:
-        raise ValueError(f"carrier {c}: the probe bin gives ed {trace['ed']}, not 8")
+    if trace["lead"] != 32:
+        raise ValueError(f"carrier {c}: the probe bin gives a leading one at {trace['lead']}, not 32")
     bins = [script.data_bin(c, probe, gap=8, inputs=(corner, corner, (0, 0)))]
     pending = list(numbers)
     for turn in range(rounds):
         for number in list(pending):
+            state = tracker.state[number]
             trace = {}
-            model.update(tracker.state[number], *corner, *corner, 0, 0, config.m, config.s, trace=trace)
-            if trace["ed"] == 9:
+            model.update(state, *corner, *corner, 0, 0, config.m, config.s, trace=trace)
+            if trace["lead"] == 33:
                 bins.append(script.data_bin(c, number, gap=8, inputs=(corner, corner, (0, 0))))
                 pending.remove(number)
                 continue
-            amplitude = 300 if turn < 6 else 2047
-            x1 = (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
-            x2 = (-x1[0], -x1[1])
-            d = (x1[1] // 4, -x1[0] // 4)
+
+            # train across x1 = x2
+            angle = cmath.exp(2j * math.pi * rng.random())
+            for amplitude in (2047, 1024, 512, 256, 128, 64):
+                x1 = model.quantize(angle * amplitude / 2048)
+                x2 = (-x1[0], -x1[1])
+                d = (x1[1] // 4, -x1[0] // 4)
+                _, saturated = model.update(state, *x1, *x2, *d, config.m, config.s, dither=tracker.dither)
+                if not saturated:
+                    break
+            else:
+                # steer P to just under its rails
+                candidates = []
+                for _ in range(tries):
+                    x1 = (rng.randint(-2047, 2047), rng.randint(-2047, 2047))
+                    spread = rng.choice((2, 5, 10, 20, 40, 80))
+                    x2 = tuple(max(-2047, min(2047, -part + rng.randint(-spread, spread))) for part in x1)
+                    d = (x1[1] // 4, -x1[0] // 4)
+                    new, saturated = model.update(state, *x1, *x2, *d, config.m, config.s, dither=tracker.dither)
+                    trace = {}
+                    model.update(new, *corner, *corner, 0, 0, config.m, config.s, trace=trace)
+                    candidates.append((not saturated, trace["den"], x1, x2, d))
+                _, _, x1, x2, d = max(candidates)
             bins.append(script.data_bin(c, number, gap=8, inputs=(x1, x2, d)))
         if not pending:
-            print(f"  midblock: ed 9 after {turn + 1} rounds of {len(numbers)} bins", file=sys.stderr)
+            print(f"  midblock: leading one at 33 after {turn + 1} rounds of {len(numbers)} bins", file=sys.stderr)
             return bins
-    raise ValueError(f"carrier {c}: ed 9 not reached for bins {pending}")
+    raise ValueError(f"carrier {c}: leading one at 33 not reached for bins {pending}")
 
 
-def rail_bins_after_init(script, c, numbers):
+def rail_bins_after_init(script, c, numbers, required=True):
     """First bins after an init with P = p0 I, at half scale, so that every
     part of u' = P x sits on a rail and each part reaches both rails over the
     eight sign patterns. The reference stays small, so t' does not saturate
-    and the rail value reaches the weights."""
+    and the rail value reaches the weights. The rails are checked only when
+    required is set."""
     rng = script.rng
     tracker = script.top.carriers[c].tracker
     config = script.top.carriers[c].config
@@ -913,7 +1090,7 @@ def rail_bins_after_init(script, c, numbers):
         if any(value in (131071, -131072) for value in trace["t"]):
             raise ValueError(f"carrier {c} bin {number}: t' saturates")
         bins.append(script.data_bin(c, number, gap=2, inputs=((parts[0], parts[1]), (parts[2], parts[3]), d)))
-    if len(rails) != 8:
+    if required and len(rails) != 8:
         raise ValueError(f"carrier {c}: u' reaches only the rails {sorted(rails)}")
     return bins
 
@@ -951,6 +1128,8 @@ def run_ahb():
     script.read(REG_STATUS, STATUS_SETTLED)
     script.read(carrier_dropped(1), 0)
     script.read(carrier_block(2), 0)
+
+    m_sweep(script)
 
     script.note("reserved fields")
     for c in range(4):
@@ -1035,11 +1214,72 @@ def run_ahb():
                  ("r", carrier_init(1))])
     script.top.transfer()
     script.poll_status(timeout=POLL_TIMEOUT)
+
+    m_traffic(script)
     script.end()
     return script
 
 
-def saturating_bins(script, c, numbers, slow=10, loud=3, amplitude=300):
+def m_sweep(script):
+    """Writes every M to every carrier through each byte-lane pattern.
+
+    The three patterns that select byte 0 store min(M, 5). Each is followed by
+    a byte 1 and an upper halfword write whose bits 3:0 differ from the stored
+    M both as written and held to 5, and which must leave M alone. The M of
+    every read is checked here against that rule as well as the model.
+    """
+    order = (12, 0, 15, 1, 14, 2, 13, 3, 11, 4, 10, 5, 9, 6, 8, 7)
+    for c in range(4):
+        script.note(f"M held to 5, carrier {c}")
+        address = carrier_config(c)
+        for step, value in enumerate(order):
+            writes = ((config_word(value, step, k=15 - step, holdoff=0x11 * step), 2),
+                      (config_word(order[(step + 5) % 16], 15 - step, k=step), 1),
+                      (config_word(order[(step + 10) % 16], step ^ 5), 0))
+            operations = []
+            expected = []
+            for data, size in writes:
+                stored = min(data & 0xF, 5)
+                other = 2 if stored == 5 else 15 - stored
+                upper = config_word(other, 15 - step, k=step ^ 10, holdoff=0x11 * (15 - step))
+                operations += [("w", address, data, size), ("r", address),
+                               ("w", address + 1, upper, 0), ("r", address),
+                               ("w", address + 2, upper ^ 0x00330000, 1), ("r", address)]
+                expected += [stored] * 3
+            script.pipe(operations)
+            reads = [read_value & 0xF for op, _, _, read_value in script.lines[-len(operations):] if op == OP_READ]
+            if reads != expected:
+                raise ValueError(f"carrier {c}: the model reads M as {reads}, the rule gives {expected}")
+    script.poll_status(timeout=POLL_TIMEOUT)
+
+
+def m_traffic(script):
+    """Traffic with M written as 12, which the trackers run at m = 5."""
+    script.note("M of 12 runs as 5")
+    for c in range(4):
+        address = carrier_config(c)
+        size = (2, 1, 0, 2)[c]
+        script.write(address, config_word(12, 2 + c, k=3, holdoff=4), size=size)
+        script.read(address)
+        script.write(carrier_init(c), init_word(0x0200 + 0x40 * c, 256))
+    script.write(REG_CONTROL, 0x00F)
+    script.top.transfer()
+    script.top.settle()
+    script.poll_status()
+    if any(carrier.config.m != 5 for carrier in script.top.carriers):
+        raise ValueError("M of 12 must reach the core as 5")
+
+    # The tracker itself runs every m above 5 as 5, so these words cannot
+    # tell a stored 12 from a stored 5. The register reads above do.
+    bins = [script.data_bin(c, number, gap=2) for _ in range(3) for number in range(24) for c in range(4)]
+    script.send(bins)
+    script.drain()
+    script.check_dropped()
+    for c in range(4):
+        script.read(carrier_config(c))
+
+
+def saturating_bins(script, c, numbers, slow=14, loud=3, amplitude=300):
     """Bins that drive the tracker of carrier c into every saturation.
 
     Even bins first see a fixed small input against a full-scale reference,
@@ -1048,6 +1288,12 @@ def saturating_bins(script, c, numbers, slow=10, loud=3, amplitude=300):
     until P12 is nearly as large as the diagonal. Each bin then gets the
     candidate input that makes u largest, and then the full-scale inputs that
     make the error largest.
+
+    The tracker must run at m = 2 from p0 = 0x7FFF. P then grows by 4/3 in
+    every update that leaves its range unexcited and needs about 12 turns to
+    leave 16 bits, while a larger gain vector drops the update and quarters P
+    (gain_over, keyed G below). Key P counts only a B overflow that reaches
+    the mixed branch.
     """
     rng = script.rng
     tracker = script.top.carriers[c].tracker
@@ -1056,7 +1302,7 @@ def saturating_bins(script, c, numbers, slow=10, loud=3, amplitude=300):
                       (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude)))
              for number in numbers}
     turn_of = {number: cmath.exp(-1j * rng.uniform(0.3, 1.2)) for number in numbers}
-    seen = dict.fromkeys("uetSwP", False)
+    seen = dict.fromkeys("uetSwPG", False)
     bins = []
     for turn in range(slow + loud + 1):
         for number in numbers:
@@ -1080,13 +1326,15 @@ def saturating_bins(script, c, numbers, slow=10, loud=3, amplitude=300):
                     candidates.append((max(abs(v) for v in score), x1, x2, d))
                 _, x1, x2, d = max(candidates)
             trace = {}
-            model.update(tracker.state[number], *x1, *x2, *d, config.m, config.s, trace=trace)
+            model.update(tracker.state[number], *x1, *x2, *d, config.m, config.s, dither=tracker.dither,
+                         trace=trace)
             seen["u"] |= any(value in (65535, -65536) for value in trace["u"])
             seen["e"] |= any(value in (8191, -8192) for value in trace["e"])
             seen["t"] |= any(value in (131071, -131072) for value in trace["t"])
             seen["S"] |= any(value in (131071, -131072) for value in trace["S"])
             seen["w"] |= trace["w_over"]
-            seen["P"] |= not all(model.fits(value, 16) for value in trace["B"])
+            seen["P"] |= not trace["gain_over"] and not all(model.fits(value, 16) for value in trace["B"])
+            seen["G"] |= trace["gain_over"]
             bins.append(script.data_bin(c, number, gap=8, inputs=(x1, x2, d)))
     if not all(seen.values()):
         raise ValueError(f"saturating stimulus misses a case: {seen}")
@@ -1132,8 +1380,8 @@ def nudge_bins(script, c, numbers, tries=300):
             d = (max(-2048, min(2047, round(estimate.real + rng.choice((-1, 1)) * offset))),
                  max(-2048, min(2047, round(estimate.imag + rng.choice((-1, 1)) * offset))))
             trace = {}
-            new, _ = model.update(state, *x1, *x2, *d, config.m, config.s, trace=trace)
-            in_range = all(model.fits(value, 16) for value in trace["B"])
+            new, _ = model.update(state, *x1, *x2, *d, config.m, config.s, dither=tracker.dither, trace=trace)
+            in_range = not trace["gain_over"] and all(model.fits(value, 16) for value in trace["B"])
             if trace["w_over"] and in_range and new.e <= (new.r >> config.k):
                 bins.append(script.data_bin(c, number, gap=8, inputs=(x1, x2, d)))
                 break
@@ -1320,7 +1568,7 @@ def run_both_resets():
 
 
 def run_config_sweep():
-    script = Script(21, 1200)
+    script = Script(21, 1600)
     script.start()
     old = {c: (config_word(3, 5, k=0x5, holdoff=0x55), init_word(0x0200 - 0x040 * c, 0x0AA)) for c in range(4)}
     new = {c: config_word(12, 10, k=0xA, holdoff=0xAA) for c in range(4)}
@@ -1339,7 +1587,7 @@ def run_config_sweep():
         for number in range(4):
             for carrier in range(4):
                 if carrier == c:
-                    other = top.CarrierConfig(new[c], old[c][1])
+                    other = top.CarrierConfig(stored_config(new[c]), old[c][1])
                     item, _ = script.candidate_bin(carrier, number, other, kind=CANDFIX)
                     bins.append(item)
                 else:
@@ -1351,8 +1599,59 @@ def run_config_sweep():
         script.emit(OP_CAND_CLEAR)
         script.poll_status(timeout=POLL_TIMEOUT)
     script.check_dropped()
+
+    fading_carriers(script)
     script.end()
     return script
+
+
+def fading_carriers(script, blocks=400, segment=40):
+    """Four carriers at m = 2 to 5 on eight Rayleigh bins each.
+
+    The model must follow a double-precision RLS on the same inputs. Every
+    bin's mean E over the second half must stay within a factor 3 of it, and
+    P must stay positive definite, or the stimulus is refused.
+    """
+    script.note("Rayleigh bins, m 2 to 5")
+    numbers = [32 * k + 31 for k in range(8)]
+    settings = {c: (config_word(c + 2, 4, k=2, holdoff=1), init_word(0x0200, 256)) for c in range(4)}
+    script.configure(settings, 0x00F)
+    rng = random.Random(script.rng.randrange(1 << 30))
+    channels = {(c, n): FadingBin(rng) for c in range(4) for n in numbers}
+    references = {(c, n): FloatRls(c + 2, 4, 1.0) for c in range(4) for n in numbers}
+    model_sum = dict.fromkeys(channels, 0.0)
+    reference_sum = dict.fromkeys(channels, 0.0)
+    for first in range(0, blocks, segment):
+        bins = []
+        for block in range(first, first + segment):
+            for n in numbers:
+                for c in range(4):
+                    x1, x2, d = channels[(c, n)].sample()
+                    bins.append(script.data_bin(c, n, gap=2, inputs=(x1, x2, d)))
+                    state = script.top.carriers[c].tracker.state[n]
+                    if not positive_definite(state):
+                        raise ValueError(f"carrier {c} bin {n}: P is not positive definite in block {block}")
+                    reference = references[(c, n)]
+                    reference.update(x1, x2, d)
+                    if block >= blocks // 2:
+                        model_sum[(c, n)] += state.e / (1 << 15)
+                        reference_sum[(c, n)] += reference.e
+            for channel in channels.values():
+                channel.step()
+        script.send(bins)
+    script.drain()
+    ratios = {key: model_sum[key] / reference_sum[key] for key in channels}
+    for c in range(4):
+        worst = [ratios[(c, n)] for n in numbers]
+        print(f"  config_sweep: carrier {c} E over float RLS from {min(worst):.2f} to {max(worst):.2f}",
+              file=sys.stderr)
+    bad = {key: round(value, 2) for key, value in ratios.items() if not 1 / 3 <= value <= 3}
+    if bad:
+        raise ValueError(f"Rayleigh bins: mean E strays from the float RLS by over 3 times: {bad}")
+    if script.top.regs.diverged:
+        raise ValueError("Rayleigh bins: a carrier diverges")
+    script.check_dropped()
+    script.read(REG_DIVERGED, 0)
 
 
 def run_status_sweep():
