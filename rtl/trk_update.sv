@@ -354,14 +354,12 @@ module trk_update import trk_schedule_pkg::*; #(
     logic signed [35:0] full;
     logic signed [19:0] old;
     logic signed [20:0] scaled;
-    logic [3:0]         m;
     logic               a_clk;
     logic               b_clk;
 
     assign full   = signed'(product[op_mul(SCHEDULE, p_op(k))]);
     assign old    = 20'(signed'(p_chain[read_tap(CYCLE)][k * 16 +: 16]));
     assign scaled = 21'((full >>> 15) >>> exponent[exponent_tap(CYCLE)]);
-    assign m      = context_m[context_tap(CYCLE + 1)];
 
     clock_gate u_a_gate (
       .clk         (clk),
@@ -380,17 +378,27 @@ module trk_update import trk_schedule_pkg::*; #(
     logic signed [19:0] a;
     logic signed [20:0] b;
     logic signed [15:0] kept;
+    logic [1:0]         m_code;
     logic signed [20:0] step_m;
     logic signed [20:0] step_2m;
 
+    // m_eff - 2 held beside A, so that the shared context register does not
+    // drive every bit of the four dividers
     always_ff @(posedge a_clk) begin
-      a    <= old - 20'(scaled >>> 1) - 20'(scaled[0]);
-      kept <= old[15:0];
+      a      <= old - 20'(scaled >>> 1) - 20'(scaled[0]);
+      kept   <= old[15:0];
+      m_code <= 2'(context_m[context_tap(CYCLE)] - 4'd2);
     end
 
-    // A >> m and A >> 2m, each rounded by its last bit
-    assign step_m  = 21'(a) >>> (m - 4'd1);
-    assign step_2m = 21'(a) >>> ({m, 1'b0} - 5'd1);
+    // A >> m and A >> 2m, each one bit short and rounded by that bit
+    always_comb begin
+      case (m_code)
+        2'd0:    begin step_m = 21'(a) >>> 1; step_2m = 21'(a) >>> 3; end
+        2'd1:    begin step_m = 21'(a) >>> 2; step_2m = 21'(a) >>> 5; end
+        2'd2:    begin step_m = 21'(a) >>> 3; step_2m = 21'(a) >>> 7; end
+        default: begin step_m = 21'(a) >>> 4; step_2m = 21'(a) >>> 9; end
+      endcase
+    end
 
     always_ff @(posedge b_clk)
       b <= 21'(a) + (step_m >>> 1) + 21'(step_m[0]) + (step_2m >>> 1) + 21'(step_2m[0]);
