@@ -207,7 +207,7 @@ Each of P11, P22, P12r and P12i is updated as
 ::
 
     A    = P - rnd(rn * S', L - 3)                          (F = f, wide)
-    B    = A + rnd(A, m_eff) + rnd(A, 2*m_eff)              (division by lambda)
+    B    = A + ((A * (2^m_eff + 1) + dP) >> 2*m_eff)        (division by lambda)
 
 The four new elements are chosen together, by the first rule that applies.
 
@@ -226,7 +226,11 @@ The four new elements are chosen together, by the first rule that applies.
 
 Rules 1 and 3 set the saturation flag of the bin. The series of B stops at
 the 2^-2m term, which leaves a relative error below 2^-6 at m = 2 and below
-2^-12 at m = 4.
+2^-12 at m = 4. dP is the dither of section 2.9, bits 2m - 1 to 0 above an
+offset of 0, 10, 20 and 21 for P11, P22, P12r and P12i. Its rounding is
+unbiased. A fixed rounding of B loses up to half an LSB in every update
+where A changes little, which on a strong bin at m = 5 moved the small
+eigenvalue of P (about 40 LSB) through zero.
 
 2.9 Power smoothing
 -------------------
@@ -239,9 +243,10 @@ the 2^-2m term, which leaves a relative error below 2^-6 at m = 2 and below
 
 The differences are formed at full width before the shift. dE and dR are
 drawn from a dither generator in each tracker, a 31-bit Fibonacci LFSR with
-the polynomial x^31 + x^28 + 1 and the seed 0x2F5AC3E1, set by the core reset.
-It is advanced by 31 steps for every update that is not an init bin, after
-the update has taken its draw. dE is bits 14:0 of the state and dR bits 29:15,
+the polynomial x^31 + x^28 + 1 and the seed 0x2F5AC3E1. The core reset and
+every init bin set it to the seed, and it is advanced by 31 steps for every
+other update, after the update has taken its draw. The E, R and P roundings
+of one update use the same draw. dE is bits 14:0 of the state and dR bits 29:15,
 each masked to their low s bits. The dither makes each step of E and R
 unbiased, so over a long run the mean of E equals the mean of ee and the
 mean of R that of rr, for every s. The noise power on the weights stream is

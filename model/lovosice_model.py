@@ -67,6 +67,9 @@ def shift_round(value, bits):
 DITHER_SEED = 0x2F5A_C3E1
 DITHER_STEPS = 31
 
+# Lowest dither bit of the division by lambda of P11, P22, P12r and P12i
+P_DITHER_OFFSETS = (0, 10, 20, 21)
+
 
 def dither_advance(state):
     for _ in range(DITHER_STEPS):
@@ -226,7 +229,9 @@ def update(state, x1r, x1i, x2r, x2i, dr, di, m, s, dither=0, trace=None):
     old_p = (state.p11, state.p22, state.p12r, state.p12i)
     wide = [p - shift_round(rn * term, lead - 3)
             for p, term in zip(old_p, (s11, s22, s12r, s12i))]
-    divided = [a + shift_round(a, meff) + shift_round(a, 2 * meff) for a in wide]
+    # division by lambda, A * (1 + 2^-m + 2^-2m), with one dithered rounding
+    divided = [a + ((a * ((1 << meff) + 1) + ((dither >> offset) & ((1 << 2 * meff) - 1))) >> (2 * meff))
+               for a, offset in zip(wide, P_DITHER_OFFSETS)]
     trace_part = shift_round(wide[0] + wide[1], 3)
     mixed = [a - shift_round(a, 2) + (trace_part if k < 2 else 0) for k, a in enumerate(wide)]
     if gain_over:
@@ -284,6 +289,7 @@ class TrackerModel:
         bin &= 0xFF
         if init:
             self.state[bin] = init_state(p0, m)
+            self.dither = DITHER_SEED
             return None
         current = self.state[bin]
         if current is None:

@@ -191,11 +191,41 @@ module trk_update import trk_schedule_pkg::*; #(
   // while the core reset is held and the seed would then never load.
   logic [30:0] dither;
 
+  // An init bin restarts the draws, so that they are known again after an
+  // init sequence that data bins may have raced
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       dither <= 31'h2f5a_c3e1;
+    else if (live[E_LAST] & context_init[context_tap(E_LAST)])
+      dither <= 31'h2f5a_c3e1;
     else if (live_data[E_LAST])
       dither <= dither_next(dither);
+  end
+
+  // The same draw goes on with the bin to its division by lambda, one copy
+  // for each interval that the bin needs it
+  localparam int DRAW_TAPS = (last_p_product() - E_LAST) / INTERVAL + 1;
+
+  logic [DRAW_TAPS-1:0][30:0] draw_chain;
+
+  for (genvar k = 0; k < DRAW_TAPS; k++) begin : g_draw
+    logic        draw_clk;
+    logic [30:0] draw;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (live_data[E_LAST + k * INTERVAL]),
+      .test_enable (test_enable),
+      .gated_clk   (draw_clk)
+    );
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge draw_clk) draw <= dither;
+    end else begin : g_next
+      always_ff @(posedge draw_clk) draw <= draw_chain[k-1];
+    end
+
+    assign draw_chain[k] = draw;
   end
 
   // --------------------------------------------------------------------------
@@ -346,10 +376,20 @@ module trk_update import trk_schedule_pkg::*; #(
   logic [3:0][15:0] kept_value;
   logic [1:0]       gain_over;
 
-  // P11 P22 P12r P12i
+  // P11 P22 P12r P12i, each with its own bits of the draw
+  function automatic int draw_offset(input int element);
+    case (element)
+      0:       return 0;
+      1:       return 10;
+      2:       return 20;
+      default: return 21;
+    endcase
+  endfunction
+
   for (genvar k = 0; k < 4; k++) begin : g_element
     localparam int CYCLE = product_cycle(SCHEDULE, p_op(k));
     localparam int ISSUE = CYCLE - 3;
+    localparam int DRAW  = (CYCLE - E_LAST) / INTERVAL;
 
     logic signed [35:0] full;
     logic signed [19:0] old;
@@ -379,8 +419,9 @@ module trk_update import trk_schedule_pkg::*; #(
     logic signed [20:0] b;
     logic signed [15:0] kept;
     logic [1:0]         m_code;
-    logic signed [20:0] step_m;
-    logic signed [20:0] step_2m;
+    logic [9:0]         bits;
+    logic signed [25:0] scaled_sum;
+    logic signed [20:0] increment;
 
     // m_eff - 2 held beside A, so that the shared context register does not
     // drive every bit of the four dividers
@@ -390,18 +431,31 @@ module trk_update import trk_schedule_pkg::*; #(
       m_code <= 2'(context_m[context_tap(CYCLE)] - 4'd2);
     end
 
-    // A >> m and A >> 2m, each one bit short and rounded by that bit
+    // B = A + (A (2^m + 1) + dither) >> 2m, the dither below 2^2m
+    assign bits = draw_chain[DRAW][draw_offset(k) +: 10];
+
     always_comb begin
       case (m_code)
-        2'd0:    begin step_m = 21'(a) >>> 1; step_2m = 21'(a) >>> 3; end
-        2'd1:    begin step_m = 21'(a) >>> 2; step_2m = 21'(a) >>> 5; end
-        2'd2:    begin step_m = 21'(a) >>> 3; step_2m = 21'(a) >>> 7; end
-        default: begin step_m = 21'(a) >>> 4; step_2m = 21'(a) >>> 9; end
+        2'd0: begin
+          scaled_sum = (26'(a) <<< 2) + 26'(a) + 26'(bits[3:0]);
+          increment  = 21'(scaled_sum >>> 4);
+        end
+        2'd1: begin
+          scaled_sum = (26'(a) <<< 3) + 26'(a) + 26'(bits[5:0]);
+          increment  = 21'(scaled_sum >>> 6);
+        end
+        2'd2: begin
+          scaled_sum = (26'(a) <<< 4) + 26'(a) + 26'(bits[7:0]);
+          increment  = 21'(scaled_sum >>> 8);
+        end
+        default: begin
+          scaled_sum = (26'(a) <<< 5) + 26'(a) + 26'(bits[9:0]);
+          increment  = 21'(scaled_sum >>> 10);
+        end
       endcase
     end
 
-    always_ff @(posedge b_clk)
-      b <= 21'(a) + (step_m >>> 1) + 21'(step_m[0]) + (step_2m >>> 1) + 21'(step_2m[0]);
+    always_ff @(posedge b_clk) b <= 21'(a) + increment;
 
     assign a_value[k]    = a;
     assign b_value[k]    = b;

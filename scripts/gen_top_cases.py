@@ -529,7 +529,8 @@ def run_samebin():
     script.start()
     settings = default_settings(script)
     # Carrier 3 runs at s = 0, where E and R take no dither. The bins that race
-    # its init below leave the number of draws its dither has made unknown.
+    # its init below may be processed or dropped, so the draws they take stay
+    # unknown until the init bins restart the dither.
     settings[3] = (settings[3][0] & ~0xF0, settings[3][1])
     script.configure(settings, 0x00B)
 
