@@ -284,6 +284,26 @@ check-cases: $(TRK)/1_synth.v $(TRK)/3_scan.odb $(TRK)/5_global_place.odb $(TOP)
 ci-flow: check-withdrawn check-floorplan-trk
 	@cat $(TRK)/reports/runtimes.txt $(TRK)/reports/global_place_summary.rpt
 
+# The model's arithmetic against a double-precision RLS, and the check's
+# refusal of release 1.2's arithmetic, which must fail the tracking, fade
+# and power cases
+REFERENCE_JOBS ?= 8
+REFERENCE_OLD  := build/reference/old_model.py
+REFERENCE_LOG  := build/reference/old_model.log
+.PHONY: reference reference-cases
+reference:
+	python3 scripts/check_reference.py --jobs $(REFERENCE_JOBS)
+
+reference-cases:
+	@mkdir -p build/reference
+	git show 91863d8:model/lovosice_model.py > $(REFERENCE_OLD)
+	! python3 scripts/check_reference.py --model $(REFERENCE_OLD) --jobs $(REFERENCE_JOBS) > $(REFERENCE_LOG)
+	grep -q '^      tracking: P indefinite in [0-9]* bins' $(REFERENCE_LOG)
+	grep -q '^      fade: block |e|^2 outside x3 of the reference' $(REFERENCE_LOG)
+	grep -q '^      power: E/ee - 1 = ' $(REFERENCE_LOG)
+	@grep '^check_reference: FAIL' $(REFERENCE_LOG)
+	@echo "reference-cases: release 1.2's arithmetic failed the tracking, fade and power cases"
+
 # ==========================================================================
 #  Breakdown
 # ==========================================================================
@@ -342,7 +362,8 @@ scan-shift-top: $(TOP)/final.odb $(TRK)/final.odb
 	$(SCAN_SHIFT) $(SCAN_TOP) --work build/scan/lovosice $(TOP)/final.v $(TRK)/final.v
 
 # Flat timing of both levels in every mode and corner, and its refusal of
-# an absent SPEF and of a tight skew limit
+# an absent SPEF, of a tight skew limit and of a scan_en change at the clock
+# edge
 flat-timing: $(TRK)/final.odb $(TOP)/final.odb
 	scripts/flat_timing.sh lovosice
 	@mkdir -p build/flat/cases
@@ -353,6 +374,10 @@ flat-timing: $(TRK)/final.odb $(TOP)/final.odb
 	  FLAT_SETTINGS=tests/cases/flat_timing_tight_skew.tcl scripts/flat_timing.sh rls_tracker \
 	  > build/flat/cases/tight_skew.log
 	grep -q "core_clk skew .* over 0.100 ns" build/flat/cases/tight_skew.log
+	! FLAT_OUT=build/flat/cases/scan_en_edge FLAT_MODES=shift FLAT_CORNERS=slow \
+	  FLAT_SETTINGS=tests/cases/flat_timing_scan_en_edge.tcl scripts/flat_timing.sh rls_tracker \
+	  > build/flat/cases/scan_en_edge.log
+	grep -q "^flat timing fault: scan_en change: hold slack -" build/flat/cases/scan_en_edge/shift_slow/session.log
 	python3 tests/cases/spare_flops.py $(TRK)/final.v build/flat/cases/spare_flops.v
 	python3 tests/cases/spare_flops.py $(TRK)/final.v build/flat/cases/stray_flop.v --stray stray_sdfrbpq_1_0
 	FLAT_OUT=build/flat/cases/spare_flops FLAT_MODES=func FLAT_CORNERS=slow \

@@ -95,16 +95,17 @@ set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # Fabric reset
 # hresetn is released synchronously to hclk by the system's reset flop, so
-# its recovery and removal are timed. Its 3.0 ns leave room for the bounded
-# crossing into the core domain's synchronizer, which counts the port delay.
-set_input_delay  {*}$fabric_outside -max 3.0 [get_ports hresetn]
+# its recovery and removal are timed with the AHB-Lite budget. It clears
+# hclk registers only, and the core domain sees it from one of them.
+set_input_delay  {*}$fabric_outside -max 9.0 [get_ports hresetn]
 set_input_delay  {*}$fabric_outside -min 0.0 [get_ports hresetn]
 
 # Scan and test, south edge
 # Chain 8 holds the hclk registers, and scan_en reaches both domains. It is
 # timed against the fabric clock, whose registers lie farthest from its
 # south pin, and reaches the core registers as a crossing with the bound of
-# the other crossings.
+# the other crossings. Its change between shift and capture is timed from
+# the tester's edge by flat timing, not by these delays.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$core_outside   -max 2.0 [get_ports test_mode]
 set_input_delay  {*}$core_outside   -min 0.0 [get_ports test_mode]

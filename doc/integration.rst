@@ -328,7 +328,7 @@ Ports                                               Clock      Dir.      Chip sh
 ``ahb_hready``
 ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``,   hclk       out       9.0
 ``irq``
-``hresetn``                                         hclk       in        3.0
+``hresetn``                                         hclk       in        9.0
 ``core_rst_n``                                      core_clk   in        2.0
 ``test_mode``, ``scan_in[7:0]``                     core_clk   in        2.0
 ``scan_en``, ``scan_in[8]``                         hclk       in        2.0
@@ -383,7 +383,7 @@ Reset           Assertion                    Release                      Minimu
                                              ``core_clk``
 ``hresetn``     asynchronous                 synchronous to ``hclk``,     4 ``hclk`` cycles (80 ns at the nominal
                                              with recovery and removal    clock)
-                                             timed (3.0 ns share)
+                                             timed (9.0 ns share)
 ==============  ===========================  ===========================  ==============================================
 
 The first access after each reset is as follows.
@@ -400,6 +400,13 @@ The first access after each reset is as follows.
   served, and the registers hold their reset values. The core domain keeps
   running with its old configuration until the fabric side sends the reset
   configuration, which disables all carriers.
+
+``hresetn`` reaches only ``hclk`` registers, so the chip times it like the
+other AHB-Lite inputs. The core domain takes the fabric reset through its
+two-flop synchronizer from an ``hclk`` register that ``hresetn`` clears and
+the first ``hclk`` edge after the release sets. It therefore sees the
+release one ``hclk`` cycle after the register file does, and before the
+fabric side's first transfer.
 
 While ``core_rst_n`` is low, ``rx_ready`` and ``wt_valid`` are low. In
 ``test_mode`` the core reset synchronizer is bypassed, so ``core_rst_n``
@@ -442,19 +449,33 @@ specification.
   phase, with ``scan_en`` and ``test_mode`` high.
 * ``test_mode`` stays high through shift and capture.
 * ``core_rst_n`` and ``hresetn`` are held high while shifting.
-* ``scan_en`` changes only while both clocks are stopped, or while they run
-  at the shift rate with at least one full shift period (40 ns) between the
-  change at the pin and the next rising edge of either clock.
+* ``scan_en`` changes between shift and capture at the falling edge of both
+  clocks, 20 ns after a rising edge at the pins, within 2.0 ns either way.
+  Where the clocks are stopped for the change, it comes at least 18 ns after
+  the last rising edge and 18 ns before the next.
 * Capture runs at the shift rate. At-speed capture is not supported.
 * Patterns mask the first stages of the synchronizers during capture,
   because both clocks then run in phase and those flops see real paths from
   the other domain.
 
-The rules on ``scan_en`` and capture are needed because sign-off holds
-``scan_en`` at 0 in func mode and at 1 in shift mode, so the change between
-shift and capture, and capture itself with ``test_mode`` high, are timed in
-no mode. The path from the ``scan_en`` pin to the farthest scan flop is far
-shorter than 40 ns.
+The change of ``scan_en`` is placed half a period from both edges because
+the core clock reaches its flops 3.26 to 3.81 ns after its pin at the slow
+corner and 1.42 to 1.65 ns at the fast corner (section 5.1), while
+``scan_en`` can reach the nearest scan flops sooner. A change at a rising
+edge could then be taken by some flops at that same edge. The tolerance of
+2.0 ns is the chip's share on the scan and test ports (section 5.2), which
+covers the tester's edge placement and the chip's pads and wiring up to the
+block's pins.
+
+Sign-off holds ``scan_en`` at 0 in func mode and at 1 in shift mode, so
+neither of its modes times the change. Flat timing times it in its shift
+sessions. ``scan_en`` is freed from the case analysis and launched from a
+virtual clock in phase with both clock pins, 18.0 to 22.0 ns after the
+rising edge, and setup and hold are checked at the scan-enable pin of every
+scan flop of both clock domains, at the slow, typical and fast corners. A
+negative slack at the slow or fast corner, or a scan flop that no path
+reaches, fails the check. Capture itself with ``test_mode`` high is timed in
+no mode.
 
 8. Checks and Open Items
 ========================
@@ -505,8 +526,8 @@ reference register in a tracker later than release 1.1's tree did
 
 The following were not checked by sign-off or by the project's own scripts:
 
-* the change of ``scan_en`` between shift and capture, capture with
-  ``test_mode`` high, and hold between the two clock domains during capture,
+* capture with ``test_mode`` high, and hold between the two clock domains
+  during capture,
 * chip LVS of the power-aware netlists; the views of release 1.2 were only
   read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
   netlists, SPEF and SDC with no error or unmatched name) and the merged GDS

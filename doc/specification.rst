@@ -451,10 +451,10 @@ crossings and ``irq``. The two clocks are asynchronous. In ``shift`` mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
 
 The chip's share of each cycle at the ports is 3.8 ns on the reference
-stream, 3.0 ns on the weights stream and 9 ns on AHB-Lite and ``irq``, each
-way and the ready signals included, counted from the mean clock arrival at
-the block's registers. The integration notes give the measured slack at
-each port.
+stream, 3.0 ns on the weights stream and 9 ns on AHB-Lite, ``hresetn`` and
+``irq``, each way and the ready signals included, counted from the mean clock
+arrival at the block's registers. The integration notes give the measured
+slack at each port.
 
 Data transitions are limited to 0.75 ns at both levels and in every mode,
 a tenth of the core period. The kit's delay tables are characterized at
@@ -512,6 +512,15 @@ a half-reset word. The fabric side starts its first transfer four ``hclk``
 cycles after it sees the core domain out of reset, which covers the core
 side's synchronizer at any core clock of 50 MHz or more.
 
+``hresetn`` clears only ``hclk`` registers, so it keeps the whole AHB-Lite
+budget at its port. The core domain's synchronizer takes the fabric reset
+from one of them, a register that ``hresetn`` clears and the first ``hclk``
+edge after the release sets. Assertion therefore reaches the synchronizer
+at once, and the release one ``hclk`` cycle after the ``hclk`` logic sees
+it. The fabric side's first request after a fabric reset comes at the
+seventh ``hclk`` edge after the release, when the core side's synchronizer
+has passed the release at any core clock of 50 MHz or more.
+
 Each reset must be held for at least 4 ``hclk`` cycles (80 ns), long enough
 for the other domain's synchronizer to see it. While the core domain is in
 reset ``rx_ready`` and ``wt_valid`` are low, so no bin is accepted or
@@ -524,21 +533,23 @@ Scan is full, with scan flops from the kit. The clock gates' test enable is
 ``scan_en`` or ``test_mode``. Each tracker has 8 chains of 396 to 403 flops.
 At the top, core chain i passes through chain i of ``u_trk0`` to ``u_trk3``,
 as the RTL connects them, and then through a share of about 260 of the
-spine's core flops to ``scan_out[i]``. Chain 8 holds the 560 ``hclk`` flops.
+spine's core flops to ``scan_out[i]``. Chain 8 holds the 561 ``hclk`` flops.
 No chain ends on a synchronizer's first stage. Shift runs at 25 MHz on both
 clocks in phase, with ``scan_en`` and ``test_mode`` high.
 
 The test controls take the values below in each timing mode. Sign-off holds
-them by case analysis, so each mode times a fixed configuration of the scan
-multiplexers and clock gates.
+them by case analysis, so each of its modes times a fixed configuration of
+the scan multiplexers and clock gates. Flat timing adds the change of
+``scan_en`` between shift and capture.
 
-==========  ===========  =============  ==================  =====================
-Mode        ``scan_en``  ``test_mode``  Clock periods       Timed by
-==========  ===========  =============  ==================  =====================
-func        0            0              7.5 ns and 20 ns    sign-off, flat timing
-shift       1            1              40 ns, both         sign-off, flat timing
-flow        free         0              7.5 ns and 20 ns    repair in the flow
-==========  ===========  =============  ==================  =====================
+==============  ===========  =============  ==================  =====================
+Mode            ``scan_en``  ``test_mode``  Clock periods       Timed by
+==============  ===========  =============  ==================  =====================
+func            0            0              7.5 ns and 20 ns    sign-off, flat timing
+shift           1            1              40 ns, both         sign-off, flat timing
+scan_en change  changing     1              40 ns, both         flat timing
+flow            free         0              7.5 ns and 20 ns    repair in the flow
+==============  ===========  =============  ==================  =====================
 
 The flow's own mode leaves ``scan_en`` free, so placement, clock tree, global
 route and ECO repair cover the shift paths and their hold together with the
@@ -547,18 +558,26 @@ of the crossings into the core domain. That bound is a repair aid only. It is
 not met across the hierarchy, because ``scan_en`` crosses the whole top to
 reach the far tracker's flops, and it is not a requirement.
 
-A change of ``scan_en`` between shift and capture is timed in no mode. The
-tester must therefore change ``scan_en`` only while both clocks are stopped,
-or at the shift rate with at least one full shift period (40 ns) between the
-change at the pin and the next rising edge of either clock. It must hold
-``test_mode`` high through shift and capture, and hold ``core_rst_n`` and
-``hresetn`` high while it shifts. Capture runs at the shift rate. At-speed
-capture is not supported.
+The tester changes ``scan_en`` between shift and capture at the falling edge
+of the shift clocks, 20 ns after a rising edge at the pins, with a tolerance
+of 2.0 ns either way. The change is kept half a period from both edges
+because the core clock reaches its flops 1.42 to 3.81 ns after its pin
+(section 7.3), so a change at a rising edge could reach a near flop before
+that edge does. Where the tester stops the clocks for the change, it must
+still come at least 18 ns after the last rising edge and 18 ns before the
+next. The tester must hold ``test_mode`` high through shift and capture, and
+hold ``core_rst_n`` and ``hresetn`` high while it shifts. Capture runs at the
+shift rate. At-speed capture is not supported.
+
+Flat timing checks the change in its shift sessions. It frees ``scan_en``
+from the case analysis, launches it from a virtual clock in phase with both
+clock pins 18 to 22 ns after the rising edge, and checks setup and hold at
+the scan-enable pin of every scan flop of both domains. The check fails on a
+negative slack at the slow or fast corner, or on a scan flop that no path
+reaches.
 
 The following are not checked by sign-off or by the project's own scripts:
 
-* the settling of ``scan_en`` before a capture edge, which the 40 ns rule
-  above covers by a wide margin,
 * capture with ``scan_en`` low and ``test_mode`` high, in which the reset
   synchronizers' test bypass and the transparent clock gates are active,
 * hold between the two clock domains during capture, when both clocks run in

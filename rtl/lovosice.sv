@@ -42,6 +42,7 @@ module lovosice (
   logic             test_enable;
   logic             core_reset_n;
   logic             core_up;
+  logic             fabric_released;
   logic             fabric_up;
 
   // register file
@@ -134,10 +135,21 @@ module lovosice (
     .q     (core_up)
   );
 
+  // The core domain sees the fabric reset from an hclk register, so that
+  // hresetn keeps the whole AHB-Lite input budget. Its release reaches the
+  // core one hclk cycle later, while the hclk logic leaves reset at once.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_released <= 1'b0;
+    end else begin
+      fabric_released <= 1'b1;
+    end
+  end
+
   sync_2ff u_fabric_up_sync (
     .clk   (core_clk),
     .rst_n (core_reset_n),
-    .d     (hresetn),
+    .d     (fabric_released),
     .q     (fabric_up)
   );
 

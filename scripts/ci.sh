@@ -64,6 +64,11 @@ step function-top verdict "$out/function-top.txt" \
   signoff run signoff/lovosice.toml --only lock,design,bench,mutants,coverage --out "$out/so-function-top"
 step xcheck scripts/xcheck.sh
 
+# The model's arithmetic against a double-precision RLS, and the same check
+# refusing release 1.2's arithmetic
+step reference make reference
+step reference-cases make reference-cases
+
 # Top synthesis, then the tracker through global placement with the
 # floorplan check and the withdrawn-macro check of both netlists. The top is
 # placed only on a routed tracker, which CI does not build.

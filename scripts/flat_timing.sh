@@ -10,6 +10,7 @@ corners=${FLAT_CORNERS:-slow typ fast}
 time_limit=${FLAT_TIME_LIMIT:-1800}
 out=${FLAT_OUT:-build/flat/$design}
 keys="setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns core_clk_insertion_min_ns core_clk_insertion_max_ns core_clk_skew_ns"
+scan_keys="scan_en_endpoints scan_en_setup_ns scan_en_hold_ns"
 
 command -v sta > /dev/null || { echo "flat timing: sta not found"; exit 1; }
 mkdir -p "$out"
@@ -18,6 +19,7 @@ printf "%-6s %-5s %9s %9s %9s %9s %9s %9s %9s %6s  %s\n" mode corner setup_wns s
   hold_wns hold_tns ins_min ins_max skew time result | tee "$table"
 
 failed=0
+scan_rows=()
 for mode in $modes; do
   for corner in $corners; do
     dir=$out/${mode}_$corner
@@ -45,6 +47,25 @@ for mode in $modes; do
       values=(- - - - - - -)
       (( status == 0 )) || result=ERROR
     fi
+
+    # Change of scan_en, timed in shift sessions only. A session without
+    # these figures or without an endpoint has not checked it.
+    if [[ $mode == shift ]]; then
+      scan_values=()
+      for key in $scan_keys; do
+        value=-
+        if [[ -f $dir/summary.txt ]]; then
+          value=$(awk -v key="$key" '$1 == key { print $2 }' "$dir/summary.txt")
+        fi
+        [[ $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]] || { value=-; [[ $result != PASS ]] || result=UNPARSED; }
+        scan_values+=("$value")
+      done
+      if [[ ${scan_values[0]} == 0 && $result == PASS ]]; then
+        result=UNPARSED
+      fi
+      scan_rows+=("$(printf "%-5s %9s %9s %9s" "$corner" "${scan_values[@]}")")
+    fi
+
     if (( status == 124 )); then
       result=TIMEOUT
     elif (( status != 0 )) && [[ $result == PASS ]]; then
@@ -63,6 +84,11 @@ for mode in $modes; do
     fi
   done
 done
+
+if (( ${#scan_rows[@]} )); then
+  printf "\nscan_en change, shift mode\n%-5s %9s %9s %9s\n" corner endpoints setup hold | tee -a "$table"
+  printf "%s\n" "${scan_rows[@]}" | tee -a "$table"
+fi
 
 if (( failed )); then
   echo "flat timing: $design failed, see $out"

@@ -45,6 +45,15 @@ set info_clocks   {hclk}
 set worst_count   5
 set spare_prefix  spare_
 
+# Change of scan_en in shift sessions, in ns after a rising clock edge at the
+# pins. The tester's skew either side is the chip's 2.0 ns share on the scan
+# and test ports. Setup and hold are judged at the slow and fast corners.
+set scan_en_change  20.0
+set tester_skew     2.0
+set scan_judged     [dict get {slow {max min} typ {} fast {max min}} $corner]
+set scan_domains    [dict get {lovosice {core_clk hclk} rls_tracker {core_clk}} $design]
+set scan_enable_pin SCE
+
 set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/flat/$design"}]/${mode}_$corner
 if {[info exists ::env(FLAT_SETTINGS)]} {
   foreach settings $::env(FLAT_SETTINGS) {
@@ -365,6 +374,112 @@ foreach clock [concat $judged_clock $info_clocks] {
   }
 }
 close $handle
+
+# --------------------------------------------------------------------------
+#  Change of scan_en
+# --------------------------------------------------------------------------
+# The tester changes scan_en between shift and capture while both clocks run
+# in phase at the shift period. A virtual clock in phase with them stands for
+# the tester, so the delay counts from the clock edge at the pins and none of
+# the exceptions between core_clk and hclk applies. The SDC's own delay on
+# scan_en stays, because OpenSTA can't remove a delay with a reference pin,
+# and only the paths that the tester launches are read.
+if {$mode eq "shift"} {
+  set enable_pins {}
+  foreach register [all_registers -edge_triggered] {
+    set pin [sta::find_pin "[get_full_name $register]/$scan_enable_pin"]
+    if {$pin ne "NULL" && ![spare_pin $pin]} {
+      lappend enable_pins $pin
+    }
+  }
+  if {![llength $enable_pins]} {
+    lappend faults "scan_en change: no scan flop found"
+  }
+
+  set tester_period [get_property [get_clocks $judged_clock] period]
+  foreach clock $scan_domains {
+    if {[get_property [get_clocks $clock] period] != $tester_period} {
+      lappend faults "scan_en change: $clock does not run at the period of $judged_clock"
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  create_clock -name scan_tester -period $tester_period
+  set_input_delay -add_delay -clock scan_tester -max [expr {$scan_en_change + $tester_skew}] [get_ports scan_en]
+  set_input_delay -add_delay -clock scan_tester -min [expr {$scan_en_change - $tester_skew}] [get_ports scan_en]
+
+  # Worst path to each scan-enable pin, by capturing clock
+  set checked [llength $enable_pins]
+  set scan_rows {}
+  foreach side {max min} check {setup hold} {
+    set reached {}
+    set counts {}
+    set worst {}
+    if {[llength $enable_pins]} {
+      set ends [find_timing_paths -from [get_clocks scan_tester] -to $enable_pins -path_delay $side \
+        -group_path_count [llength $enable_pins] -endpoint_path_count 1]
+      foreach end $ends {
+        set name [get_full_name [$end pin]]
+        set clock [get_name [get_property $end endpoint_clock]]
+        set slack [expr {[$end slack] * 1e9}]
+        dict set reached $name 1
+        dict incr counts $clock
+        if {![dict exists $worst $clock] || $slack < [lindex [dict get $worst $clock] 0]} {
+          dict set worst $clock [list $slack $name]
+        }
+      }
+      sta::redirect_file_begin $out_dir/scan_en_$check.rpt
+      report_checks -from [get_clocks scan_tester] -to $enable_pins -path_delay $side \
+        -group_path_count $worst_count -format full_clock_expanded -fields {slew cap fanout} -digits 3
+      sta::redirect_file_end
+    }
+
+    set missing {}
+    foreach pin $enable_pins {
+      if {![dict exists $reached [get_full_name $pin]]} {
+        lappend missing [get_full_name $pin]
+      }
+    }
+    if {[llength $missing]} {
+      lappend faults "scan_en change: [llength $missing] of [llength $enable_pins] scan-enable pins without a\
+        $check path, first: [join [lrange $missing 0 4]]"
+    }
+    set checked [expr {min($checked, [dict size $reached])}]
+
+    set side_worst {}
+    foreach clock $scan_domains {
+      if {![dict exists $counts $clock]} {
+        lappend faults "scan_en change: no $check path to a scan flop of $clock"
+        lappend scan_rows [list $check $clock 0 - -]
+        continue
+      }
+      lassign [dict get $worst $clock] slack name
+      lappend scan_rows [list $check $clock [dict get $counts $clock] [format %.3f $slack] $name]
+      if {$side in $scan_judged && $slack < $slack_limit} {
+        lappend faults [format "scan_en change: %s slack %.3f ns at %s (%s)" $check $slack $name $clock]
+      }
+      if {$side_worst eq "" || $slack < $side_worst} {
+        set side_worst $slack
+      }
+    }
+    if {$side_worst eq ""} {
+      dict set figures scan_en_${check}_ns -
+    } else {
+      dict set figures scan_en_${check}_ns [format %.3f $side_worst]
+    }
+  }
+  dict set figures scan_en_endpoints $checked
+
+  set handle [open $out_dir/scan_en.rpt w]
+  puts $handle [format "scan_en change %.3f to %.3f ns after the rising edge, period %.3f ns" \
+    [expr {$scan_en_change - $tester_skew}] [expr {$scan_en_change + $tester_skew}] $tester_period]
+  puts $handle [format "%-6s %-9s %9s %9s  %s" check clock endpoints slack_ns worst]
+  foreach row $scan_rows {
+    puts $handle [format "%-6s %-9s %9s %9s  %s" {*}$row]
+  }
+  close $handle
+  puts "flat timing: scan_en change checked at $checked of [llength $enable_pins] scan-enable pins,\
+    setup [dict get $figures scan_en_setup_ns] ns, hold [dict get $figures scan_en_hold_ns] ns"
+}
 
 # --------------------------------------------------------------------------
 #  Summary

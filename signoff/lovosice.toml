@@ -74,10 +74,8 @@ reason = "core reset, asserted asynchronously and released through the core rese
 
 [[crossing]]
 scheme = "reset"
-from   = ["hresetn"]
-to     = ["u_fabric_up_sync.stage_reg"]
-modes  = ["func"]
-reason = "fabric reset seen by the core domain through a two-flop synchronizer and used as a synchronous clear"
+from   = ["fabric_released_reg"]
+reason = "fabric reset, registered on hclk, seen by the core domain through a two-flop synchronizer and used as a synchronous clear"
 
 [[crossing]]
 scheme = "reset"
