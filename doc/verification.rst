@@ -36,21 +36,24 @@ unknown after reset. It failed as intended with both resets withheld.
 2. Mutants
 ==========
 
-The scores below were given by ``signoff run signoff/NAME.toml --only
-lock,design,bench,mutants,coverage``, first on the RTL, benches and vectors of
-commit 7ea45dc and then with the cut bins of the tracker's reset run described
-after the survivor table. The top's bench and vectors are the same in both
-runs.
+The scores of the top below were given by ``signoff run
+signoff/lovosice.toml --only design,bench,mutants`` on the RTL of commit
+3e2da5a, first with the vectors of that commit and then with the two
+additions described after the survivor table. Both runs drew the same
+mutants. The scores of the tracker were given by ``signoff run
+signoff/rls_tracker.toml --only lock,design,bench,mutants,coverage`` on the
+RTL of commit 7ea45dc, before and after the cut bins of its reset run
+described at the end of this section.
 
 =============  ===============  ===============  ===============  ===============
 Level          All, before      All, after       Control, before  Control, after
 =============  ===============  ===============  ===============  ===============
-lovosice       27 of 30         27 of 30         19 of 20         19 of 20
+lovosice       26 of 30         28 of 30         19 of 20         19 of 20
 rls_tracker    27 of 30         27 of 30         16 of 20         17 of 20
 =============  ===============  ===============  ===============  ===============
 
 The survivors that remain are listed with the reason that no test catches
-them.
+them. The rows marked (top) list every survivor of the second top run.
 
 ===================================================  =========================================================
 Survivor                                             Reason
@@ -61,8 +64,6 @@ register input (top)                                 cleared last and then used 
                                                      event), so their spacing modulo 8 never changes. No input
                                                      moves them off that grid, and the bit is always read in
                                                      the phase in which it is correct
-``trk_sched`` live data also set for init bins       the extra loads reach registers that the bin ahead has
-(top)                                                used and the bin behind reloads before use
 ``trk_sched`` busy enable of the array (top,         the skipped or extra clocks fall before the first
 tracker)                                             operation of a bin, in cycle 2
 ``trk_update`` P22 B register enable inverted        the register still loads with the same A and m before
@@ -72,6 +73,36 @@ tracker)                                             operation of a bin, in cycl
 clock-gate test enable stuck at 0 (top, tracker)     shows only with ``scan_en`` or ``test_mode`` high, for
                                                      which the stream has no function
 ===================================================  =========================================================
+
+Two mutants of the trackers' P update survived the vectors of commit
+3e2da5a. Bit 4 of the dither of P12r at m = 5, inverted in ``u_trk0``,
+changes the rounding of B in about one update in 64, and the changed P12r
+then has to reach a weight in a later update of the same bin. Carrier 0 ran
+too few updates at m = 5 for that. The S22 overflow flag stuck at 0 in
+``u_trk3`` loses only the S22 half of the first rule of section 2.8 of the
+specification, and no bin of carrier 3 had S22' out of range with S11' inside.
+The additions below are appended to existing runs, so every earlier line of
+those runs is unchanged. The workload run, whose activity sets the power
+figures, is unchanged too.
+
+=================  =====================================================  ==================
+Run                Addition                                               Simulated time
+=================  =====================================================  ==================
+``config_sweep``   the eight Rayleigh bins again for 200 blocks after an  497 to 610 us
+                   init of every carrier, with m of 5, 4, 3 and 2 on
+                   carriers 0 to 3, so that carrier 0 runs 1,600
+                   updates at m = 5 (catches the dither bit)
+``midblock``       carrier 3 at m = 5 straight after an init with         319 to 337 us
+                   p0 = 0x7FFF (P near 64 I), eight bins with x1 under
+                   40 LSB per part and x2 up to full scale, each
+                   probed on the model until S22' alone leaves 18 bits,
+                   then two more updates of each bin (catches the
+                   S22 overflow flag)
+=================  =====================================================  ==================
+
+With the additions the twelve top runs take 24.8 s of simulator CPU time in
+all, against 24.0 s before, and the longest script (``config_sweep``) holds
+19,807 of the 32,768 lines that the testbench reads.
 
 The reason given for the ``divergence_monitor`` survivor is an argument from
 the start-slot grid, drawn from the RTL and from the twelve top runs in which
@@ -98,10 +129,10 @@ lock,design,bench,coverage`` after commit f3e2bf4. The first used the bench
 and vectors of that commit, the second the additions described after the
 table. The BLOCK read of carrier 1 was added after the interface
 specification fixed BLOCK to saturate at 511, and the bench passed with it
-(``--only lock,design,bench``). The runs of section 2 measured both benches
-again, with the BLOCK read and the tracker's cut bins, and each reached all of
-its points: 237 of 237 lines and 103 of 103 branches in the tracker, 541 of 541
-lines and 228 of 228 branches at the top.
+(``--only lock,design,bench``). The mutation runs on the RTL of commit
+7ea45dc measured both benches again, with the BLOCK read and the tracker's cut
+bins, and each reached all of its points: 237 of 237 lines and 103 of 103
+branches in the tracker, 541 of 541 lines and 228 of 228 branches at the top.
 
 ================================  ==============  ===============  ==========================================
 Top bench                         Lines           Branches         Not reached

@@ -932,8 +932,50 @@ def run_midblock():
     script.read(REG_DIVERGED, 0)
 
     fade_and_smoothing(script)
+
+    script.note("S22 over alone")
+    script.write(carrier_config(3), config_word(5, 2, k=0, holdoff=200))
+    script.write(carrier_init(3), init_word(0x7FFF, 256))
+    script.command(0x8)
+    script.top.settle()
+    script.poll_status()
+    numbers = range(60, 68)
+    script.send(second_branch_over_bins(script, 3, numbers))
+    for _ in range(2):
+        script.send([script.data_bin(3, number, gap=8) for number in numbers])
+    script.drain()
+    script.check_dropped()
+    script.read(REG_DIVERGED, 0)
     script.end()
     return script
+
+
+def second_branch_over_bins(script, c, numbers, tries=64):
+    """Bins whose S22' leaves 18 bits while S11' stays inside.
+
+    The tracker must run at m = 5 straight after an init with p0 = 0x7FFF,
+    so that P is near 64 I. u2' then passes 4, the edge of the range of S22',
+    once x2 passes 1/16 of full scale, and a small x1 keeps u1' under it.
+    """
+    rng = script.rng
+    tracker = script.top.carriers[c].tracker
+    config = script.top.carriers[c].config
+    bins = []
+    for number in numbers:
+        for _ in range(tries):
+            x1 = (rng.randint(-40, 40), rng.randint(-40, 40))
+            amplitude = rng.choice((300, 800, 2047))
+            x2 = (rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+            d = (rng.choice((-QPSK, QPSK)), rng.choice((-QPSK, QPSK)))
+            trace = {}
+            model.update(tracker.state[number], *x1, *x2, *d, config.m, config.s, dither=tracker.dither,
+                         trace=trace)
+            if trace["gain_over"] and trace["S"][0] < (1 << 17) - 1:
+                bins.append(script.data_bin(c, number, gap=8, inputs=(x1, x2, d)))
+                break
+        else:
+            raise ValueError(f"carrier {c} bin {number}: no input puts S22' alone over 18 bits")
+    return bins
 
 
 def fade_and_smoothing(script, before=60, fade=100, after=60, settle=48, rounds=12):
@@ -1602,24 +1644,34 @@ def run_config_sweep():
     script.check_dropped()
 
     fading_carriers(script)
+    fading_carriers(script, exponents=(5, 4, 3, 2), blocks=200, restart=True)
     script.end()
     return script
 
 
-def fading_carriers(script, blocks=400, segment=40):
-    """Four carriers at m = 2 to 5 on eight Rayleigh bins each.
+def fading_carriers(script, exponents=(2, 3, 4, 5), blocks=400, segment=40, restart=False):
+    """Four carriers at the given m on eight Rayleigh bins each.
 
     The model must follow a double-precision RLS on the same inputs. Every
     bin's mean E over the second half must stay within a factor 3 of it, and
-    P must stay positive definite, or the stimulus is refused.
+    P must stay positive definite, or the stimulus is refused. With restart
+    set, every carrier is initialized again first.
     """
-    script.note("Rayleigh bins, m 2 to 5")
+    script.note(f"Rayleigh bins, m {exponents[0]} to {exponents[-1]}")
     numbers = [32 * k + 31 for k in range(8)]
-    settings = {c: (config_word(c + 2, 4, k=2, holdoff=1), init_word(0x0200, 256)) for c in range(4)}
-    script.configure(settings, 0x00F)
+    settings = {c: (config_word(m, 4, k=2, holdoff=1), init_word(0x0200, 256)) for c, m in enumerate(exponents)}
+    if restart:
+        for c, (config, init) in settings.items():
+            script.write(carrier_config(c), config)
+            script.write(carrier_init(c), init)
+        script.command(0xF)
+        script.top.settle()
+        script.poll_status()
+    else:
+        script.configure(settings, 0x00F)
     rng = random.Random(script.rng.randrange(1 << 30))
     channels = {(c, n): FadingBin(rng) for c in range(4) for n in numbers}
-    references = {(c, n): FloatRls(c + 2, 4, 1.0) for c in range(4) for n in numbers}
+    references = {(c, n): FloatRls(m, 4, 1.0) for c, m in enumerate(exponents) for n in numbers}
     model_sum = dict.fromkeys(channels, 0.0)
     reference_sum = dict.fromkeys(channels, 0.0)
     for first in range(0, blocks, segment):
@@ -1644,8 +1696,8 @@ def fading_carriers(script, blocks=400, segment=40):
     ratios = {key: model_sum[key] / reference_sum[key] for key in channels}
     for c in range(4):
         worst = [ratios[(c, n)] for n in numbers]
-        print(f"  config_sweep: carrier {c} E over float RLS from {min(worst):.2f} to {max(worst):.2f}",
-              file=sys.stderr)
+        print(f"  config_sweep: carrier {c} at m {exponents[c]}, E over float RLS from {min(worst):.2f} "
+              f"to {max(worst):.2f}", file=sys.stderr)
     bad = {key: round(value, 2) for key, value in ratios.items() if not 1 / 3 <= value <= 3}
     if bad:
         raise ValueError(f"Rayleigh bins: mean E strays from the float RLS by over 3 times: {bad}")
