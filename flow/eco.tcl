@@ -4,7 +4,8 @@
 # The repairs before routing see estimated wires. This stage extracts the
 # routed layout at each repair corner with that corner's RC scale (slow
 # with maximum RC, fast with minimum RC), sizes up the drivers of nets over
-# their slew limit, splits nets whose antenna violation the diodes did not mend,
+# their slew limit and of clock nets too slow at a register,
+# splits nets whose antenna violation the diodes did not mend,
 # repairs setup and then hold on those parasitics, and reroutes only the
 # nets whose pins changed. It runs until the slow setup slack and the fast
 # hold slack reach their margins with no slew, capacitance or antenna
@@ -146,6 +147,80 @@ proc repair_slew_violators {round} {
 set route_args [list -output_drc $build/reports/eco_drc.rpt \
   -droute_end_iter $route_iterations -drc_report_iter_step 10 -verbose 1]
 
+# A leaf net of the clock tree whose registers lie far apart (800 um in run
+# 55, 460 um on the ungated register net of run 56) gives a clock slew over
+# sign-off's limit of 150 ps at the typical corner. The driver of such a
+# net is sized up, or where it is a clock gate or already the largest
+# buffer, the slow registers get a buffer of their own beside them. The
+# limit applies at the slow corner, where the flow read 232 ps on the pin
+# for which sign-off read 150.5 ps at the typical corner.
+set eco_clock_slew 0.190
+
+proc clock_slew_violators {} {
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    # Macros and hardened blocks keep the tree that balanced them
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] > $::eco_clock_slew} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc repair_clock_slew {round pins} {
+  set groups [dict create]
+  set nets [dict create]
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    dict lappend groups [get_full_name $net] $pin
+    dict set nets [get_full_name $net] $net
+  }
+  set count 0
+  dict for {name loads} $groups {
+    set net [dict get $nets $name]
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] eq "output"} { set driver $pin }
+    }
+    set larger ""
+    if {$driver ne ""} {
+      set inst [get_cells -of_objects $driver]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(.*_buf)_(\d+)$} $master -> stem drive]} {
+        foreach next {2 4 8 16} {
+          if {$next <= $drive || "${stem}_$next" in $::dont_use} continue
+          if {[llength [get_lib_cells -quiet */${stem}_$next]]} {
+            set larger ${stem}_$next
+            break
+          }
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell $inst $larger
+      puts "eco: clock buffer [get_full_name $inst] sized from $master to $larger for [llength $loads] clock pins of $name"
+    } else {
+      # A clock gate or the largest buffer drives the net: the slow loads
+      # get a buffer of their own beside them
+      set x 0.0
+      set y 0.0
+      foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / double([llength $loads])}]
+        set y [expr {$y + $pin_y / double([llength $loads])}]
+      }
+      set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+      # insert_buffer crashes without explicit names
+      insert_buffer -buffer_cell [lindex $::cts_buffers end] -net [[sta::sta_to_db_net $net] getName] -load_pins $loads \
+        -location $location -buffer_name eco${round}_clock_buffer_$count -net_name eco${round}_clock_net_$count
+      puts "eco: [llength $loads] clock pins of $name moved behind eco${round}_clock_buffer_$count"
+    }
+    incr count
+  }
+  return $count
+}
+
 # The detailed router, started on a routed database, routed the nets with
 # a non-default rule (the top's clock trunk) again although their wires
 # were kept, and left pieces of them at zero length, so that 6 of the 7
@@ -170,12 +245,14 @@ while 1 {
   extract_corners eco_round$round
   lassign [worst_slacks] setup hold electrical
   set violators [antenna_violators eco_round$round]
-  set line [format "eco round %d extracted: slow setup WNS %.3f ns, fast hold WNS %.3f ns, %d slew and capacitance violations, %d antenna violations" \
-    $round $setup $hold $electrical [llength $violators]]
+  set clock_pins [clock_slew_violators]
+  set line [format "eco round %d extracted: slow setup WNS %.3f ns, fast hold WNS %.3f ns, %d slew and capacitance violations, %d antenna violations, %d clock pins over %.3f ns" \
+    $round $setup $hold $electrical [llength $violators] [llength $clock_pins] $eco_clock_slew]
   puts $line
   lappend log $line
   report_corner_timing eco_round$round
-  set met [expr {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0 && ![llength $violators]}]
+  set met [expr {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && $electrical == 0 && ![llength $violators] &&
+                 ![llength $clock_pins]}]
   if {$met || $round >= $eco_rounds} break
   incr round
 
@@ -192,6 +269,7 @@ while 1 {
   # timed with no wire. In run 33 the swaps of round 2 were predicted at
   # +0.140 ns and extracted at +0.036 ns.
   global_route -start_incremental
+  repair_clock_slew $round $clock_pins
   repair_slew_violators $round
   split_antenna_violators eco$round $violators
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
