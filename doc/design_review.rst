@@ -217,7 +217,11 @@ specification, the interface specification, the memory map, the
 integration notes and the plan, before the netlist was touched. The table
 lists the findings and their cover. The ECO's function checks are
 recorded in ``runs/eco_function.rst`` and its layout stage in
-``runs/eco_carrier_m.rst``.
+``runs/eco_carrier_m.rst``. The ECO runs at commit 91863d8. Release 1.3
+carries the same register rule in its RTL and is built afresh, so the
+findings on the spare cells, held layers and frozen wiring apply
+to that ECO only, and release 1.3's tests of the rule are the released
+bench's ``ahb`` run on vectors from the model.
 
 .. list-table::
    :header-rows: 1

@@ -604,7 +604,10 @@ synthesis buffers) and the macro area.
 The synthesized cell area comes from the mapping of release 1.1, which
 adds no synthesis buffers and sizes nothing up. Release 1.0 mapped for
 delay with buffering and upsizing and had 485,495.3 um2, for a height of
-1,065.96 um.
+1,065.96 um. The outline is frozen at these figures. The arithmetic of
+release 1.3 synthesizes to 503,733.7 um2, which the frozen outline holds
+at a starting utilization of 54.9% (53% would need a height of
+1,092.42 um).
 
 The south row holds ``u_psd``, ``u_pdiag`` and ``u_poff`` from west to east
 with their pins facing north. The north row holds ``u_wgt2`` and ``u_wgt1`` in

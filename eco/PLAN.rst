@@ -2,9 +2,11 @@
 Metal-only ECO: CARRIER_CONFIG.M Held to 2 to 5
 =====================================================
 
-This is the plan of the metal-only change that release 1.3 makes on the
-top level ``lovosice`` of release 1.2. The trackers' layouts, views and
-sign-off are those of release 1.2, unchanged.
+This is the plan of a metal-only change of the top level ``lovosice`` of
+release 1.2. The trackers' layouts, views and sign-off are those of release
+1.2, unchanged. The scripts and patches in this folder run at commit
+91863d8, whose Makefile includes them. Release 1.3 is a new layout whose
+RTL carries the same register rule, and its build does not use them.
 
 1. Fault
 ========
