@@ -30,13 +30,13 @@ The main figures of the block are below.
 Item                                   Value
 =====================================  ======================================
 Die                                    2,820.96 x 2,381.28 um, aspect 1.185
-Placed cells                           13,310 in the spine, 48,394 in each
-                                       tracker, spare cells aside (run 53)
+Placed cells                           13,141 in the spine, 54,934 in each
+                                       tracker, spare cells aside (run 57)
 SRAMs                                  20 RM_IHPSG13_1P_256x32_c2_bm_bist,
                                        none in the spine
 Supply                                 one domain, VDD and VSS, 1.20 V
                                        nominal
-Power, sign-off workload               115.4 mW (run 53, estimate)
+Power, sign-off workload               118.2 mW (run 57, estimate)
 Clocks                                 ``core_clk`` 7.5 ns, ``hclk`` 20 ns,
                                        both 40 ns in scan shift
 =====================================  ======================================
@@ -185,7 +185,7 @@ TopMetal2   signals, supply straps (4.0 um every       --
 The kit's rule TM2.bR requires 5 um between two TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um. Every
 TopMetal2 line of the block is at most 4.0 um wide, so the rule does not
-apply inside it, and the block's own check found no violation (run 53). The
+apply inside it, and the block's own check found no violation (run 57). The
 rule does apply between a chip line wider than 5 um and a block line beside
 it. A wide chip strap that runs along the north or south edge, parallel to
 the block's outermost straps, must therefore keep 5 um from them over any
@@ -249,18 +249,18 @@ chip's drop from its supply to the straps is not counted in it.
 
 The figures below compare the limit with the measured drop of both levels
 added. The added drop was measured at the typical corner with the
-workload's power, estimated high at 53.6 mW a tracker against the
-sign-off's 25.7 mW (run 53), so it is an estimate.
+workload's power, estimated high at 55.2 mW a tracker against the
+sign-off's 26.4 mW (run 57), so it is an estimate.
 
 ======  ====================  ===============================  ================
-Rail    Limit, tracker + top  Both levels added (run 53)       Left within 3%
+Rail    Limit, tracker + top  Both levels added (run 57)       Left within 3%
 ======  ====================  ===============================  ================
-VDD     2.0% + 1.0%           0.153% (estimate)                2.847%
-VSS     2.0% + 1.0%           0.176% (estimate)                2.824%
+VDD     2.0% + 1.0%           0.232% (estimate)                2.768%
+VSS     2.0% + 1.0%           0.214% (estimate)                2.786%
 ======  ====================  ===============================  ================
 
-Sign-off, which feeds each level at its own supply pins, measured 0.045% in
-the tracker and 0.042% at the top (run 53). If the chip counts its
+Sign-off, which feeds each level at its own supply pins, measured 0.042% in
+the tracker and 0.047% at the top (run 57). If the chip counts its
 own grid against the same 3% per rail, its share is at most the last column.
 A chip grid that feeds the straps only at their east and west ends adds a
 drop along each 2,821 um strap that these figures do not include.
@@ -281,26 +281,26 @@ clock pins with its registers. The chip's clock generator must drive the pin
 as the sign-off assumed (section 3.2) or the insertion delay changes.
 
 The insertion delay from the pin to every flop and SRAM clock pin, and the
-skew, were measured by flat timing of both routed levels (run 53). They are
+skew, were measured by flat timing of both routed levels (run 57). They are
 given below with the specification's limits of 5.1 ns and 0.7 ns, beside
 the mean arrival inside a tracker from its clock pin, which the tracker's
-sign-off measured (run 53).
+sign-off measured (run 57).
 
 =======  ==============================  ===========  ==============================
 Corner   Insertion, whole block ns       Skew ns      Mean arrival in a tracker ns
 =======  ==============================  ===========  ==============================
-slow     3.262 to 3.810                  0.548        2.437
-typ      2.035 to 2.355                  0.320        1.510
-fast     1.420 to 1.653                  0.233        0.999
+slow     2.945 to 3.519                  0.575        2.088
+typ      1.823 to 2.186                  0.364        1.295
+fast     1.283 to 1.510                  0.227        0.856
 =======  ==============================  ===========  ==============================
 
-The latest pins are the read registers of a tracker's ``u_poff`` SRAM
-(``poff_q``), and the earliest are spine flops of the divergence monitors
-and the init sequencer, which are delayed to the trackers' mean arrival.
+At the slow corner the latest pin is a spine flop of the demultiplexer
+(``bin_data[232]_reg``) and the earliest a tracker flop of the input stage
+(``u_trk0/u_input.sum_q[15]_reg``).
 ``hclk`` enters on the north edge and clocks the register file, the fabric
-ends of the crossings and ``irq`` (560 flops), with a tree of its own in
+ends of the crossings and ``irq`` (561 flops), with a tree of its own in
 the north half of the vertical arm. Its insertion delay at the slow corner
-is 1.404 to 1.486 ns, with a skew of 0.082 ns (flat timing, run 53).
+is 1.324 to 1.472 ns, with a skew of 0.148 ns (flat timing, run 57).
 
 5.2 Port budgets
 ----------------
@@ -343,7 +343,8 @@ check. In shift mode the scan and test ports keep the shares above at the
 with the trackers through their Liberty views and the standard cells on
 revision 0.1.4 of the kit's Liberty (run 53, estimates), the stream ports
 left the setup slack below at the slow corner and the hold slack below at
-the fast corner (``runs/release_1_2.rst``).
+the fast corner (``runs/release_1_2.rst``). Release 1.3's views were not
+written or read back.
 
 =============================  ================  ================
 Ports                          Setup, slow ns    Hold, fast ns
@@ -357,12 +358,12 @@ Ports                          Setup, slow ns    Hold, fast ns
 =============================  ================  ================
 
 ``rx_data`` is the tightest port. With the chip's share of 3.8 ns, the
-block's path from it met setup at the slow corner with 0.186 ns to spare
-on the tracker views in run 53's sign-off, which uses revision 0.1.3 of
-the Liberty, and with 0.039 ns in its flat timing, where the port's
-reference register is a tracker flop clocked at 3.567 ns and the
-capturing ``u_demux.g_lane[0].kept_reg`` at 3.090 ns
-(``runs/clean_signoff_eighth.rst``).
+block's path from it met setup at the slow corner with 0.270 ns to spare
+on the tracker views in run 57's sign-off, which uses revision 0.1.3 of
+the Liberty, and with 0.133 ns in its flat timing. Its hold at the fast
+corner keeps 0.043 ns flat (``rx_data[49]``), because its reference
+register is a tracker flop clocked at 1.272 ns
+(``runs/clean_signoff_ninth.rst``).
 
 6. Resets
 =========
@@ -425,15 +426,15 @@ while ``scan_en`` or ``test_mode`` is high. Core chain i runs from
 ``scan_out[i]``. Chain 8 holds the ``hclk`` flops alone. No chain ends on a
 synchronizer's first stage.
 
-The chains of the netlists of run 53, as the project's scan shift
+The chains of the netlists of run 57, as the project's scan shift
 simulation traced them, are below. The spare flops are on no chain.
 
 =======  ==========  =========================================  =======
 Chain    Clock       Flops in order                             Length
 =======  ==========  =========================================  =======
-0 to 6   core_clk    4 x 403 in the trackers, then 261 spine    1,873
-7        core_clk    4 x 396 in the trackers, then 260 spine    1,844
-8        hclk        560 spine                                  560
+0 to 6   core_clk    4 x 420 in the trackers, then 261 spine    1,941
+7        core_clk    4 x 417 in the trackers, then 260 spine    1,928
+8        hclk        561 spine                                  561
 =======  ==========  =========================================  =======
 
 Every chain shifted a pattern through from end to end at 40 ns in that
@@ -483,29 +484,33 @@ no mode.
 8.1 Sign-off
 ------------
 
-The results that bear on integration are below. They come from run 53, the
-clean ``make signoff`` of release 1.2 (``runs/clean_signoff_eighth.rst``),
-and its release bars (``runs/release_1_2.rst``).
+The results that bear on integration are below. They come from run 57, the
+clean ``make signoff`` of release 1.3 (``runs/clean_signoff_ninth.rst``).
+Release 1.3's release bars were not run.
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
-Sign-off of ``rls_tracker``                 PASS, 29 checks        run 53
-Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 53
-Release bars, ``rls_tracker``               PASS, 30 checks        run 53
-Release bars, ``lovosice``                  PASS, 31 checks        run 53
-Tracker setup (slow), hold (fast)           +0.173 ns, +0.071 ns   run 53
-Top setup (slow), hold (fast), tracker      +0.186 ns, +0.089 ns   run 53
+Sign-off of ``rls_tracker``                 PASS, 29 checks        run 57
+Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 57
+Tracker setup (slow), hold (fast)           +0.132 ns, +0.062 ns   run 57
+Top setup (slow), hold (fast), tracker      +0.270 ns, +0.091 ns   run 57
 views                                       (estimate)
-Flat timing, both levels, func, slow        +0.039 ns setup        run 53
-Flat timing, both levels, shift, slow       +2.157 ns setup        run 53
-Flat hold, both levels, every corner        +0.082 ns              run 53
-DRC, LVS and antennas with the kit's decks  clean                  run 53
-TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 53
-Scan shift through every chain              9 of 9 chains pass     run 53
+``hresetn`` recovery (slow), removal        +5.46 ns, +0.20 ns     run 57
+(fast), 9.0 ns in
+Flat timing, both levels, func, slow        +0.133 ns setup        run 57
+Flat timing, both levels, shift, slow       +5.692 ns setup        run 57
+Flat hold, both levels, every corner        +0.043 ns              run 57
+``scan_en`` change, 16,076 scan flops,      +14.073 ns setup,      run 57
+slow                                        +15.902 ns hold
+``scan_en`` change, fast                    +16.097 ns setup,      run 57
+                                            +17.007 ns hold
+DRC, LVS and antennas with the kit's decks  clean                  run 57
+TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 57
+Scan shift through every chain              9 of 9 chains pass     run 57
 ==========================================  =====================  ==========
 
-The clone of run 53 lay beside the locked copy of the specification's
+The clone of run 57 lay beside the locked copy of the specification's
 limits, so sign-off's ``lock`` check ran at both levels and passed.
 
 The top's own sign-off reads the trackers through their Liberty abstracts,
@@ -515,11 +520,11 @@ budgets (section 5.2) are taken at the mean clock arrival, which flat
 timing finds about 0.1 ns later than the top's sign-off on the tracker
 views (``wt_data[51]_reg`` at 3.365 ns against a register inside
 ``u_trk1`` at 3.459 ns in run 30). The top's repair therefore keeps 0.15 ns
-of setup margin. Flat timing of run 53 passed with the top's input path
-from ``rx_data[81]`` as the worst (+0.039 ns against +0.186 ns on the
-tracker views), because release 1.2's smaller tree clocks the port's
-reference register in a tracker later than release 1.1's tree did
-(section 5.2).
+of setup margin. Flat timing of run 57 passed with the top's input path
+from ``rx_data[81]`` as the worst setup path (+0.133 ns against +0.270 ns
+on the tracker views) and ``rx_data[49]`` as the worst hold path
+(+0.043 ns at the fast corner), because the port's reference register in a
+tracker is clocked later than the capturing spine flops (section 5.2).
 
 8.2 Not checked
 ---------------
@@ -549,5 +554,6 @@ The following were not checked by sign-off or by the project's own scripts:
   joins and sums the ratios of all metals up to each layer, marks at
   summed ratios of 209.5 and 209.2 against 200 in the top GDS of run 50
   (``runs/release_1_1.rst``). In the top GDS of run 53 it marks one of
-  them, at 210.37 (``runs/release_1_2.rst``). It was not repaired. The
-  kit's antenna deck that sign-off runs passes both levels (run 53).
+  them, at 210.37 (``runs/release_1_2.rst``). It was not repaired, and the
+  stricter deck was not run on release 1.3's GDS. The kit's antenna deck
+  that sign-off runs passes both levels (run 57).

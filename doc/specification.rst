@@ -530,7 +530,7 @@ delivered.
 =======
 
 Scan is full, with scan flops from the kit. The clock gates' test enable is
-``scan_en`` or ``test_mode``. Each tracker has 8 chains of 396 to 403 flops.
+``scan_en`` or ``test_mode``. Each tracker has 8 chains of 417 to 420 flops.
 At the top, core chain i passes through chain i of ``u_trk0`` to ``u_trk3``,
 as the RTL connects them, and then through a share of about 260 of the
 spine's core flops to ``scan_out[i]``. Chain 8 holds the 561 ``hclk`` flops.
@@ -605,9 +605,9 @@ The synthesized cell area comes from the mapping of release 1.1, which
 adds no synthesis buffers and sizes nothing up. Release 1.0 mapped for
 delay with buffering and upsizing and had 485,495.3 um2, for a height of
 1,065.96 um. The outline is frozen at these figures. The arithmetic of
-release 1.3 synthesizes to 503,733.7 um2, which the frozen outline holds
-at a starting utilization of 54.9% (53% would need a height of
-1,092.42 um).
+release 1.3 synthesizes to 534,420.6 um2, which the frozen outline holds
+at a starting utilization of 57.2% (53% would need a height of
+1,134.00 um).
 
 The south row holds ``u_psd``, ``u_pdiag`` and ``u_poff`` from west to east
 with their pins facing north. The north row holds ``u_wgt2`` and ``u_wgt1`` in

@@ -122,8 +122,14 @@ initialized after a core reset, so there the cut words are never read.
 
 The sign-off coverage check counts the lines and branches of the RTL reached
 by all runs of a bench, each module once however many instances it has, and
-requires 90% of each. The tracker's own bench reached 237 of 237 lines and 103
-of 103 branches in run 9, the first full sign-off of the tracker. The top's
+requires 90% of each. On release 1.3's RTL, run 57's sign-off reached 280 of
+280 lines and 105 of 105 branches in the tracker and 589 of 589 lines and
+233 of 234 branches at the top. The branch left at the top is the clamp of
+M below 2 in ``rtl/trk_sched.sv`` (line 72), which the tracker's own bench
+takes, since no top run sends a bin while its carrier's M is below 2. The
+history below is that of release 1.2's RTL. Its tracker bench reached 237
+of 237 lines and 103 of 103 branches in run 9, the first full sign-off of
+the tracker. The top's
 figures below come from two runs of ``signoff run signoff/lovosice.toml --only
 lock,design,bench,coverage`` after commit f3e2bf4. The first used the bench
 and vectors of that commit, the second the additions described after the

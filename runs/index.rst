@@ -80,6 +80,11 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 53    tracker     b0c47f7      sign-off, PASS    +0.173    0.000    +0.071    0         0      642,980         ``clean_signoff_eighth``
 53    top         b0c47f7      sign-off, PASS    +0.186    0.000    +0.089    0         0      293,004         ``clean_signoff_eighth``
 54    top ECO     ea3d4fc      sign-off, PASS    +0.186    0.000    +0.089    0         0      293,004         ``eco_carrier_m``
+55    tracker     dc67f98      sign-off, FAIL    +0.134    0.000    +0.071    0         0      680,050         ``clean_signoff_ninth``
+56    tracker     3e2da5a      sign-off, FAIL    +0.134    0.000    +0.062    0         0      710,392         ``clean_signoff_ninth``
+56    top         3e2da5a      sign-off, FAIL    +0.128    0.000    +0.091    0         0      290,465         ``clean_signoff_ninth``
+57    tracker     3d5ba03      sign-off, PASS    +0.132    0.000    +0.062    0         0      710,441         ``clean_signoff_ninth``
+57    top         3d5ba03      sign-off, PASS    +0.270    0.000    +0.091    0         0      291,779         ``clean_signoff_ninth``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -124,8 +129,14 @@ went into the flow with commit 9aac1a9. Run 53, a clean ``make signoff``
 of commit b0c47f7, passed sign-off at both levels and every own check; it
 is the build of release 1.2, and its release bars and hand-off views,
 read back, are recorded in ``release_1_2``. Run 54 made the metal-only
-ECO of CARRIER_CONFIG.M on run 53's routed top and signed it off. The cell areas of runs 42 to 53
-include the spare cells. Runs 18 and 21
+ECO of CARRIER_CONFIG.M on run 53's routed top and signed it off. Run 55
+built the tracker of release 1.3's first arithmetic alone from a fresh
+clone, as a trial of its timing. Runs 56 and 57 were clean ``make
+signoff`` runs of release 1.3; run 57, whose clone took commit f1a0425's
+reset description before the top's sign-off, passed sign-off at both
+levels and every own check and is the build of release 1.3
+(``clean_signoff_ninth``). The cell areas of runs 42 to 57 include the
+spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
@@ -137,8 +148,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of run 53. ``rls_tracker_route.png`` shows the
-routed tracker of run 53 and ``lovosice_route.png`` the routed top of run 53,
+show the placed levels of run 57. ``rls_tracker_route.png`` shows the
+routed tracker of run 57 and ``lovosice_route.png`` the routed top of run 57,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows
