@@ -343,8 +343,10 @@ check. In shift mode the scan and test ports keep the shares above at the
 with the trackers through their Liberty views and the standard cells on
 revision 0.1.4 of the kit's Liberty (run 53, estimates), the stream ports
 left the setup slack below at the slow corner and the hold slack below at
-the fast corner (``runs/release_1_2.rst``). Release 1.3's views were not
-written or read back.
+the fast corner (``runs/release_1_2.rst``). Release 1.3's views, read back
+the same way, give the top +0.153 ns of setup at the slow corner and
++0.048 ns of hold at the fast corner, worst over every port and register
+(``runs/release_1_3.rst``).
 
 =============================  ================  ================
 Ports                          Setup, slow ns    Hold, fast ns
@@ -485,14 +487,16 @@ no mode.
 ------------
 
 The results that bear on integration are below. They come from run 57, the
-clean ``make signoff`` of release 1.3 (``runs/clean_signoff_ninth.rst``).
-Release 1.3's release bars were not run.
+clean ``make signoff`` of release 1.3 (``runs/clean_signoff_ninth.rst``),
+and its release bars (``runs/release_1_3.rst``).
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
 Sign-off of ``rls_tracker``                 PASS, 29 checks        run 57
 Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 57
+Release bars, ``rls_tracker``               PASS, 30 checks        run 57
+Release bars, ``lovosice``                  PASS, 31 checks        run 57
 Tracker setup (slow), hold (fast)           +0.132 ns, +0.062 ns   run 57
 Top setup (slow), hold (fast), tracker      +0.270 ns, +0.091 ns   run 57
 views                                       (estimate)
@@ -533,17 +537,16 @@ The following were not checked by sign-off or by the project's own scripts:
 
 * capture with ``test_mode`` high, and hold between the two clock domains
   during capture,
-* chip LVS of the power-aware netlists; the views of release 1.2 were only
+* chip LVS of the power-aware netlists; the views of release 1.3 were only
   read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
-  netlists, SPEF and SDC with no error or unmatched name) and the merged GDS
-  in KLayout (no missing cell),
+  netlists, SPEF and SDC with no error or warning) and the GDS in KLayout
+  (no missing cell),
 * timing on revision 0.1.4 of the kit's standard-cell Liberty
   (``libs.ref``). The flow and sign-off use revision 0.1.3 from the flow's
   platform folder. On revision 0.1.4 the tracker's views read setup
-  -0.038 ns at the slow corner at four endpoints and hold +0.040 ns at the
-  fast corner, and the top's worst input +0.078 ns
-  (``runs/release_1_2.rst``). A chip timed on revision 0.1.4 must allow for
-  this,
+  -0.097 ns at the slow corner and hold +0.042 ns at the fast corner, and
+  the top's +0.153 ns setup and +0.048 ns hold (``runs/release_1_3.rst``).
+  A chip timed on revision 0.1.4 must allow for this,
 * the IR drop at the slow and fast corners, with the chip's own grid, or with
   straps fed only at their ends,
 * clock slew, on which the SDC sets no limit,

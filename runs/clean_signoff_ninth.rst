@@ -149,8 +149,7 @@ The spare cells follow the cell count (1.5%), 792 against 612.
 5. Not Checked
 ==============
 
-Release bars (``signoff run --release``) and the hand-off views with
-their read-back were not run on run 57. The stricter antenna deck was not
-run. Flat hold at the fast corner is above zero but below release 1.0's
+The release bars and the hand-off views with their read-back are recorded
+in ``release_1_3``. The stricter antenna deck was not run. Flat hold at the fast corner is above zero but below release 1.0's
 +0.054 ns, and the tracker's power and starting utilization miss their
 targets; all three stand in ``signoff/pending``.

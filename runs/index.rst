@@ -135,7 +135,8 @@ clone, as a trial of its timing. Runs 56 and 57 were clean ``make
 signoff`` runs of release 1.3; run 57, whose clone took commit f1a0425's
 reset description before the top's sign-off, passed sign-off at both
 levels and every own check and is the build of release 1.3
-(``clean_signoff_ninth``). The cell areas of runs 42 to 57 include the
+(``clean_signoff_ninth``); its release bars and hand-off views, read back,
+are recorded in ``release_1_3``. The cell areas of runs 42 to 57 include the
 spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
