@@ -42,8 +42,8 @@ Three causes were found in the model, which the RTL follows bit for bit.
 2. Fix
 ======
 
-Commits 7bfe6ab, 9fcfe99 and 56cd991 change the specification's section 2,
-the model and the RTL together.
+Commits 7bfe6ab, 0f8503c, 9fcfe99 and 56cd991 change the specification's
+section 2, the model and the RTL together.
 
 * P is stored with f = 5, 6, 8 or 9 fraction bits for m_eff = 2 to 5. Only
   the denominator's constant, the init value and the range of the leading
