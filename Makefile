@@ -285,11 +285,13 @@ ci-flow: check-withdrawn check-floorplan-trk
 	@cat $(TRK)/reports/runtimes.txt $(TRK)/reports/global_place_summary.rpt
 
 # The model's arithmetic against a double-precision RLS, and the check's
-# refusal of release 1.2's arithmetic, which must fail the tracking, fade
-# and power cases
+# refusal of two earlier arithmetics: release 1.2's must fail the tracking,
+# fade and power cases, and release 1.4's the strong-bin cases
 REFERENCE_JOBS ?= 8
 REFERENCE_OLD  := build/reference/old_model.py
 REFERENCE_LOG  := build/reference/old_model.log
+REFERENCE_14   := build/reference/model_1_4.py
+REFERENCE_14_LOG := build/reference/model_1_4.log
 .PHONY: reference reference-cases
 reference:
 	python3 scripts/check_reference.py --jobs $(REFERENCE_JOBS)
@@ -297,12 +299,20 @@ reference:
 reference-cases:
 	@mkdir -p build/reference
 	git show 91863d8:model/lovosice_model.py > $(REFERENCE_OLD)
-	! python3 scripts/check_reference.py --model $(REFERENCE_OLD) --jobs $(REFERENCE_JOBS) > $(REFERENCE_LOG)
+	! python3 scripts/check_reference.py --model $(REFERENCE_OLD) --jobs $(REFERENCE_JOBS) \
+	  --case tracking --case fade --case power > $(REFERENCE_LOG)
 	grep -q '^      tracking: P indefinite in [0-9]* bins' $(REFERENCE_LOG)
 	grep -q '^      fade: block |e|^2 outside x3 of the reference' $(REFERENCE_LOG)
 	grep -q '^      power: E/ee - 1 = ' $(REFERENCE_LOG)
 	@grep '^check_reference: FAIL' $(REFERENCE_LOG)
+	git show bf044b8:model/lovosice_model.py > $(REFERENCE_14)
+	! python3 scripts/check_reference.py --model $(REFERENCE_14) --jobs $(REFERENCE_JOBS) \
+	  --case strong > $(REFERENCE_14_LOG)
+	grep -q '^      strong: P indefinite in [0-9]* bins' $(REFERENCE_14_LOG)
+	grep -q '^      strong: E outside x3 of the reference in [0-9]* bins' $(REFERENCE_14_LOG)
+	@grep '^check_reference: FAIL' $(REFERENCE_14_LOG)
 	@echo "reference-cases: release 1.2's arithmetic failed the tracking, fade and power cases"
+	@echo "reference-cases: release 1.4's arithmetic failed the strong-bin cases"
 
 # ==========================================================================
 #  Breakdown

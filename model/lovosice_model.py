@@ -58,6 +58,23 @@ def shift_round(value, bits):
     return (value + (1 << (bits - 1))) >> bits
 
 
+# Rounding of the P path (specification section 2.6 and 2.8). A diagonal
+# element that is added to P is rounded to floor(v + 7/4), one that is taken
+# from P to floor(v - 3/4), and an off-diagonal element to nearest. The error
+# of each diagonal element then lies from 3/4 to 7/4 of an LSB in the
+# direction that raises P, that of each off-diagonal part within 1/2, so the
+# error matrix is positive definite and no rounding lowers an eigenvalue of P.
+
+def round_up(value, bits):
+    # floor(value / 2^bits + 7/4)
+    return (value + (7 << (bits - 2))) >> bits
+
+
+def round_down(value, bits):
+    # floor(value / 2^bits - 3/4)
+    return (value - (3 << (bits - 2))) >> bits
+
+
 # ----------------------------------------------------------------------------
 # Dither generator
 # ----------------------------------------------------------------------------
@@ -67,8 +84,6 @@ def shift_round(value, bits):
 DITHER_SEED = 0x2F5A_C3E1
 DITHER_STEPS = 31
 
-# Lowest dither bit of the division by lambda of P11, P22, P12r and P12i
-P_DITHER_OFFSETS = (0, 10, 20, 21)
 
 
 def dither_advance(state):
@@ -211,8 +226,8 @@ def update(state, x1r, x1i, x2r, x2i, dr, di, m, s, dither=0, trace=None):
     t1i = sat(shift_round(u1i * er - u1r * ei, 10), 18)
     t2r = sat(shift_round(u2r * er + u2i * ei, 10), 18)
     t2i = sat(shift_round(u2i * er - u2r * ei, 10), 18)
-    s11_wide = shift_round(u1r * u1r + u1i * u1i, 13)
-    s22_wide = shift_round(u2r * u2r + u2i * u2i, 13)
+    s11_wide = round_down(u1r * u1r + u1i * u1i, 13)
+    s22_wide = round_down(u2r * u2r + u2i * u2i, 13)
     s11 = sat(s11_wide, 18)
     s22 = sat(s22_wide, 18)
     s12r = sat(shift_round(u1r * u2r + u1i * u2i, 13), 18)
@@ -227,15 +242,15 @@ def update(state, x1r, x1i, x2r, x2i, dr, di, m, s, dither=0, trace=None):
 
     # inverse correlation update
     old_p = (state.p11, state.p22, state.p12r, state.p12i)
-    wide = [p - shift_round(rn * term, lead - 3)
-            for p, term in zip(old_p, (s11, s22, s12r, s12i))]
-    # division by lambda, A * (1 + 2^-m + 2^-2m), with one dithered rounding
-    divided = [a + ((a * ((1 << meff) + 1) + ((dither >> offset) & ((1 << 2 * meff) - 1))) >> (2 * meff))
-               for a, offset in zip(wide, P_DITHER_OFFSETS)]
+    wide = [state.p11 - round_down(rn * s11, lead - 3), state.p22 - round_down(rn * s22, lead - 3)]
+    wide += [p - shift_round(rn * term, lead - 3) for p, term in zip(old_p[2:], (s12r, s12i))]
+    # division by lambda, A * (1 + 2^-m + 2^-2m), rounded as P is
+    divided = [a + round_up(a * ((1 << meff) + 1), 2 * meff) for a in wide[:2]]
+    divided += [a + shift_round(a * ((1 << meff) + 1), 2 * meff) for a in wide[2:]]
     trace_part = shift_round(wide[0] + wide[1], 3)
     mixed = [a - shift_round(a, 2) + (trace_part if k < 2 else 0) for k, a in enumerate(wide)]
     if gain_over:
-        new_p = [shift_round(p, 2) for p in old_p]
+        new_p = [round_up(p, 2) for p in old_p[:2]] + [shift_round(p, 2) for p in old_p[2:]]
         saturated = True
     elif all(fits(b, 16) for b in divided):
         new_p = divided

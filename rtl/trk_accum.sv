@@ -169,9 +169,13 @@ module trk_accum import trk_schedule_pkg::*; #(
     logic [TERMS-1:0][WIDTH-1:0]       term;
     logic                              result_clk;
 
-    // e starts from d << 13, every other target from zero, and each from
-    // half an LSB of its result so that the shift rounds
-    localparam logic signed [WIDTH-1:0] HALF = WIDTH'(1) <<< (shift_of(t) - 1);
+    // e starts from d << 13, every other target from zero. Each starts from
+    // half an LSB of its result, so that the shift rounds to nearest, but
+    // S11 and S22 start from -3/4 of an LSB, so that they are rounded down
+    // by 3/4 to 7/4 of an LSB (specification section 2.6)
+    localparam logic signed [WIDTH-1:0] HALF = (t == 10 || t == 11)
+                                             ? -(WIDTH'(3) <<< (shift_of(t) - 2))
+                                             : WIDTH'(1) <<< (shift_of(t) - 1);
 
     if (t == 4) begin : g_init_re
       assign initial_value = (WIDTH'(signed'(reference[D_TAPS-1][23:12])) <<< 13) + HALF;
@@ -246,7 +250,7 @@ module trk_accum import trk_schedule_pkg::*; #(
 
     assign result[t] = value;
 
-    // S11 and S22 are never negative, so only their upper bound can be hit
+    // S11 and S22 are never below -1, so only their upper bound can be hit
     if (t == 10 || t == 11) begin : g_over
       logic over;
 

@@ -187,6 +187,7 @@ module trk_update import trk_schedule_pkg::*; #(
 
   // One draw for each update, taken from E_FIRST to E_LAST and advanced at
   // E_LAST. Bins pass E_LAST in start order, so the draws follow the bins.
+  // The update of P takes no draw (specification section 2.8).
   // The register runs on the free clock, since a gated clock gives no edge
   // while the core reset is held and the seed would then never load.
   logic [30:0] dither;
@@ -200,32 +201,6 @@ module trk_update import trk_schedule_pkg::*; #(
       dither <= 31'h2f5a_c3e1;
     else if (live_data[E_LAST])
       dither <= dither_next(dither);
-  end
-
-  // The same draw goes on with the bin to its division by lambda, one copy
-  // for each interval that the bin needs it
-  localparam int DRAW_TAPS = (last_p_product() - E_LAST) / INTERVAL + 1;
-
-  logic [DRAW_TAPS-1:0][30:0] draw_chain;
-
-  for (genvar k = 0; k < DRAW_TAPS; k++) begin : g_draw
-    logic        draw_clk;
-    logic [30:0] draw;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (live_data[E_LAST + k * INTERVAL]),
-      .test_enable (test_enable),
-      .gated_clk   (draw_clk)
-    );
-
-    if (k == 0) begin : g_first
-      always_ff @(posedge draw_clk) draw <= dither;
-    end else begin : g_next
-      always_ff @(posedge draw_clk) draw <= draw_chain[k-1];
-    end
-
-    assign draw_chain[k] = draw;
   end
 
   // --------------------------------------------------------------------------
@@ -376,30 +351,34 @@ module trk_update import trk_schedule_pkg::*; #(
   logic [3:0][15:0] kept_value;
   logic [1:0]       gain_over;
 
-  // P11 P22 P12r P12i, each with its own bits of the draw
-  function automatic int draw_offset(input int element);
-    case (element)
-      0:       return 0;
-      1:       return 10;
-      2:       return 20;
-      default: return 21;
+  // P11 P22 P12r P12i. Every rounding of the update leaves a diagonal
+  // element 3/4 to 7/4 of an LSB above its exact value and an off-diagonal
+  // part within 1/2 of it, so no rounding lowers an eigenvalue of P
+  // (specification section 2.8). The division by lambda adds 7/4 of an LSB
+  // to a diagonal element and 1/2 to an off-diagonal part before its shift.
+  function automatic logic [10:0] round_bias(input logic diagonal, input logic [1:0] m_code);
+    case (m_code)
+      2'd0:    return diagonal ? 11'd28   : 11'd8;
+      2'd1:    return diagonal ? 11'd112  : 11'd32;
+      2'd2:    return diagonal ? 11'd448  : 11'd128;
+      default: return diagonal ? 11'd1792 : 11'd512;
     endcase
   endfunction
 
   for (genvar k = 0; k < 4; k++) begin : g_element
     localparam int CYCLE = product_cycle(SCHEDULE, p_op(k));
     localparam int ISSUE = CYCLE - 3;
-    localparam int DRAW  = (CYCLE - E_LAST) / INTERVAL;
+    localparam logic DIAGONAL = (k < 2);
 
     logic signed [35:0] full;
     logic signed [19:0] old;
-    logic signed [20:0] scaled;
+    logic signed [21:0] scaled;
     logic               a_clk;
     logic               b_clk;
 
     assign full   = signed'(product[op_mul(SCHEDULE, p_op(k))]);
     assign old    = 20'(signed'(p_chain[read_tap(CYCLE)][k * 16 +: 16]));
-    assign scaled = 21'((full >>> 15) >>> exponent[exponent_tap(CYCLE)]);
+    assign scaled = 22'((full >>> 14) >>> exponent[exponent_tap(CYCLE)]);
 
     clock_gate u_a_gate (
       .clk         (clk),
@@ -419,37 +398,42 @@ module trk_update import trk_schedule_pkg::*; #(
     logic signed [20:0] b;
     logic signed [15:0] kept;
     logic [1:0]         m_code;
-    logic [9:0]         bits;
+    logic [10:0]        bias;
     logic signed [25:0] scaled_sum;
     logic signed [20:0] increment;
 
-    // m_eff - 2 held beside A, so that the shared context register does not
-    // drive every bit of the four dividers
+    // The product is shifted two bits short. Those bits round the diagonal
+    // term rn S' down by 3/4 to 7/4 of an LSB, so that A rounds up, and an
+    // off-diagonal term to nearest. m_eff - 2 is held beside A, so that the
+    // shared context register does not drive every bit of the four dividers.
     always_ff @(posedge a_clk) begin
-      a      <= old - 20'(scaled >>> 1) - 20'(scaled[0]);
+      if (DIAGONAL)
+        a    <= old - 20'(scaled >>> 2) + 20'(!(scaled[1] & scaled[0]));
+      else
+        a    <= old - 20'(scaled >>> 2) - 20'(scaled[1]);
       kept   <= old[15:0];
       m_code <= 2'(context_m[context_tap(CYCLE)] - 4'd2);
     end
 
-    // B = A + (A (2^m + 1) + dither) >> 2m, the dither below 2^2m
-    assign bits = draw_chain[DRAW][draw_offset(k) +: 10];
+    // B = A + (A (2^m + 1) + bias) >> 2m
+    assign bias = round_bias(DIAGONAL, m_code);
 
     always_comb begin
       case (m_code)
         2'd0: begin
-          scaled_sum = (26'(a) <<< 2) + 26'(a) + 26'(bits[3:0]);
+          scaled_sum = (26'(a) <<< 2) + 26'(a) + 26'(bias);
           increment  = 21'(scaled_sum >>> 4);
         end
         2'd1: begin
-          scaled_sum = (26'(a) <<< 3) + 26'(a) + 26'(bits[5:0]);
+          scaled_sum = (26'(a) <<< 3) + 26'(a) + 26'(bias);
           increment  = 21'(scaled_sum >>> 6);
         end
         2'd2: begin
-          scaled_sum = (26'(a) <<< 4) + 26'(a) + 26'(bits[7:0]);
+          scaled_sum = (26'(a) <<< 4) + 26'(a) + 26'(bias);
           increment  = 21'(scaled_sum >>> 8);
         end
         default: begin
-          scaled_sum = (26'(a) <<< 5) + 26'(a) + 26'(bits[9:0]);
+          scaled_sum = (26'(a) <<< 5) + 26'(a) + 26'(bias);
           increment  = 21'(scaled_sum >>> 10);
         end
       endcase
@@ -511,7 +495,7 @@ module trk_update import trk_schedule_pkg::*; #(
     assign b_fits[k] = (signed'(b_value[k]) <= 21'sd32767) & (signed'(b_value[k]) >= -21'sd32768);
     assign mixed     = 22'(signed'(a_value[k])) - ((22'(signed'(a_value[k])) + 22'sd2) >>> 2)
                      + ((k < 2) ? trace_part : 22'sd0);
-    assign quarter   = (17'(signed'(kept_value[k])) + 17'sd2) >>> 2;
+    assign quarter   = (17'(signed'(kept_value[k])) + ((k < 2) ? 17'sd7 : 17'sd2)) >>> 2;
     assign p_new[k]  = shrink ? quarter[15:0]
                      : divide ? b_value[k][15:0]
                      : saturate16(25'(mixed));

@@ -27,6 +27,24 @@
 #           priori error of the weights held before the update. P stays
 #           positive definite, and the reference's trial mean of |e|^2/MMSE
 #           stays below 3.
+# strong    Strong bins with every clean sample inside the input range, at
+#           the documented noise (6.25e-4 per branch), m = 2 to 5, S = 4:
+#           fixed   h1 = 2.3 + 2.4j, h2 = -2.9 - 1.6j (signal power 1.38),
+#                   30 noise seeds of 2,000 updates;
+#           edge    six fixed channels whose largest clean component is
+#                   0.885, in phase, in quadrature, opposed, one branch weak
+#                   either way and both at 45 degrees, 5 seeds each of
+#                   2,000 updates;
+#           static  50 static Rayleigh bins, each scaled so that its largest
+#                   clean component is drawn from 0.5 to 0.9, 3,000 updates;
+#           fading  50 fading bins scaled in the same way over the whole run,
+#                   and 50 at a mean branch signal power of 0.25, 6 dB above
+#                   the operating point's (their rare peaks are clipped to
+#                   the input format, for both the model and the reference),
+#                   3,000 updates.
+#           In every bin P11 > 0 and P11*P22 - |P12|^2 > 0 hold after every
+#           update, and the model's mean E over the second half lies within
+#           a factor of 3 of the reference's.
 # power     M = 4, static bins, S = 0 to 15, 20 and 10 dB, windows of at least
 #           4 * 2^s updates after a warm-up of 512. ee is the model's own error
 #           power, read as E of a second tracker at S = 0 that takes the same
@@ -82,6 +100,15 @@ FADE_BEFORE  = 300
 FADE_LENGTH  = 100
 FADE_AFTER   = 500
 FADE_SETTLE  = 64
+
+STRONG_NOISE   = NOISE[20]
+STRONG_CHUNK   = 25
+STRONG_FIXED   = (2.3 + 2.4j, -2.9 - 1.6j)
+STRONG_EDGE    = ((5.0, 5.0), (5.0, 5.0j), (5.0, -5.0), (5.0, 0.2), (0.2, 5.0),
+                  (2.5 + 2.5j, 2.5 - 2.5j))
+STRONG_PEAK    = (0.5, 0.9)
+STRONG_MEAN    = 0.25
+STRONG_RUNS    = {"fixed": (30, 2000), "edge": (30, 2000), "static": (50, 3000), "fading": (100, 3000)}
 
 POWER_M         = 4
 POWER_BINS      = 16
@@ -296,6 +323,92 @@ def judge_tracking(kind, m, snr, rows):
 
 
 # ----------------------------------------------------------------------------
+# Strong case
+# ----------------------------------------------------------------------------
+
+def peak_scaled(h1, h2, peak):
+    """Scales both gains so that the largest clean sample component is peak."""
+    largest = max(np.max(np.abs(h1.real) + np.abs(h1.imag)), np.max(np.abs(h2.real) + np.abs(h2.imag)))
+    scale = peak / (D_LEVEL / 2 ** X_FRAC) / largest
+    return h1 * scale, h2 * scale
+
+
+def strong_gains(kind, m, bin, updates):
+    rng = bin_rng(4, ("fixed", "edge", "static", "fading").index(kind), m, bin)
+    if kind == "fixed":
+        h1, h2 = (np.full(updates, complex(g)) for g in STRONG_FIXED)
+    elif kind == "edge":
+        h1, h2 = (np.full(updates, complex(g)) for g in STRONG_EDGE[bin % len(STRONG_EDGE)])
+    elif kind == "static":
+        h1, h2 = (np.full(updates, gaussian(rng, ())) for _ in range(2))
+        h1, h2 = peak_scaled(h1, h2, rng.uniform(*STRONG_PEAK))
+    elif bin % 2 == 0:
+        h1, h2 = fading_gains(rng, updates), fading_gains(rng, updates)
+        h1, h2 = peak_scaled(h1, h2, rng.uniform(*STRONG_PEAK))
+    else:
+        gain = math.sqrt(STRONG_MEAN / D_POWER)
+        h1, h2 = gain * fading_gains(rng, updates), gain * fading_gains(rng, updates)
+    return rng, h1, h2
+
+
+def run_strong(path, kind, m, chunk):
+    model = load_model(path)
+    count, updates = STRONG_RUNS[kind]
+    bins = range(chunk * STRONG_CHUNK, min(count, (chunk + 1) * STRONG_CHUNK))
+    words, x1, x2, d, peaks = [], [], [], [], []
+    for bin in bins:
+        rng, h1, h2 = strong_gains(kind, m, bin, updates)
+        bin_words, a, b, c = stream(rng, h1, h2, STRONG_NOISE)
+        words.append(bin_words)
+        x1.append(a)
+        x2.append(b)
+        d.append(c)
+        peaks.append(float(np.mean(np.abs(h1) ** 2 + np.abs(h2) ** 2) * D_POWER))
+
+    tracker = model.TrackerModel()
+    for bin in bins:
+        tracker.process(True, bin, None, None, None, m, SMOOTHING, P0)
+    half = updates // 2
+    power = [0] * len(bins)
+    indefinite = [None] * len(bins)
+    for n in range(updates):
+        for k, bin in enumerate(bins):
+            tracker.process(False, bin, *words[k][n], m, SMOOTHING, P0)
+            state = tracker.state[bin]
+            if indefinite[k] is None and not definite(state):
+                indefinite[k] = n
+            if n >= half:
+                power[k] += state.e
+
+    _, powers = reference(np.array(x1), np.array(x2), np.array(d), m, SMOOTHING)
+    reference_power = powers[:, half:].mean(axis=1)
+    return [{"bin": bin, "power": power[k] / (updates - half) / 2 ** E_FRAC,
+             "reference": float(reference_power[k]), "signal": peaks[k],
+             "indefinite": indefinite[k]} for k, bin in enumerate(bins)]
+
+
+def judge_strong(kind, m, rows):
+    with np.errstate(divide="ignore", invalid="ignore"):
+        ratio = np.array([row["power"] for row in rows]) / np.array([row["reference"] for row in rows])
+    worst = int(np.argmax(log_distance(ratio)))
+    lost = [row for row in rows if row["indefinite"] is not None]
+    problems = []
+    if len(rows) != STRONG_RUNS[kind][0]:
+        problems.append(f"{len(rows)} bins judged of {STRONG_RUNS[kind][0]}")
+    if outside(ratio):
+        problems.append(f"E outside x{FACTOR:g} of the reference in {outside(ratio)} bins")
+    if lost:
+        first = min(lost, key=lambda row: row["indefinite"])
+        problems.append(f"P indefinite in {len(lost)} bins (first bin {first['bin']} "
+                        f"at update {first['indefinite']})")
+    signal = [row["signal"] for row in rows]
+    figures = (f"{len(rows)} bins  signal power {min(signal):.2f}..{max(signal):.2f}  "
+               f"E/ref {ratio.min():.2f}..{ratio.max():.2f} (worst bin {rows[worst]['bin']})  "
+               f"P indefinite {len(lost)}")
+    return figures, problems
+
+
+# ----------------------------------------------------------------------------
 # Fade case
 # ----------------------------------------------------------------------------
 
@@ -506,6 +619,14 @@ def cases(path):
                 found.append((f"tracking {kind:<7} m={m} {snr} dB", tasks, None,
                               lambda results, kind=kind, m=m, snr=snr:
                               judge_tracking(kind, m, snr, [row for rows in results for row in rows])))
+    for kind in ("fixed", "edge", "static", "fading"):
+        for m in (2, 3, 4, 5):
+            count, updates = STRONG_RUNS[kind]
+            tasks = [(STRONG_CHUNK * updates, (run_strong, path, kind, m, chunk))
+                     for chunk in range(-(-count // STRONG_CHUNK))]
+            found.append((f"strong   {kind:<7} m={m}", tasks, None,
+                          lambda results, kind=kind, m=m:
+                          judge_strong(kind, m, [row for rows in results for row in rows])))
     for m in (4, 5):
         tasks = [(FADE_TRIALS * (FADE_BEFORE + FADE_LENGTH + FADE_AFTER), (run_fade, path, m))]
         found.append((f"fade     M={m} S={SMOOTHING}", tasks, None,
@@ -569,7 +690,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the model's arithmetic against a double-precision RLS.")
     parser.add_argument("--model", default="model/lovosice_model.py")
     parser.add_argument("--jobs", type=int, default=8)
-    parser.add_argument("--case", action="append", choices=("tracking", "fade", "power"),
+    parser.add_argument("--case", action="append", choices=("tracking", "strong", "fade", "power"),
                         help="run only this kind of case, repeatable")
     args = parser.parse_args()
     started = time.time()

@@ -363,6 +363,38 @@ class FadingBin:
         return x[0], x[1], d
 
 
+class StrongBin(FadingBin):
+    """A strong bin: fixed gains, or gains that fade as FadingBin's scaled
+    over the whole run so that the largest clean sample component is peak."""
+
+    def __init__(self, rng, gains=None, peak=None, blocks=0):
+        self.rng = rng
+        if gains is not None:
+            self.track = [tuple(complex(g) for g in gains)]
+        else:
+            fading = FadingBin(rng)
+            self.track = []
+            for _ in range(blocks):
+                self.track.append(tuple(fading.gains))
+                fading.step()
+            largest = max(abs(g.real) + abs(g.imag) for pair in self.track for g in pair)
+            scale = peak / (QPSK / (1 << model.X_FRAC)) / largest
+            self.track = [tuple(g * scale for g in pair) for pair in self.track]
+        self.index = 0
+        self.gains = list(self.track[0])
+
+    def step(self):
+        self.index = min(self.index + 1, len(self.track) - 1)
+        self.gains = list(self.track[self.index])
+
+
+# The fixed strong channel (signal power 1.38) and six channels whose largest
+# clean sample component is 0.885: in phase, in quadrature, opposed, one
+# branch weak either way, and both at 45 degrees
+STRONG_CHANNELS = ((2.3 + 2.4j, -2.9 - 1.6j), (5.0, 5.0), (5.0, 5.0j), (5.0, -5.0), (5.0, 0.2),
+                   (0.2, 5.0), (2.5 + 2.5j, 2.5 - 2.5j))
+
+
 class FloatRls:
     """Double-precision RLS of one bin on the rounded inputs."""
 
@@ -854,7 +886,7 @@ def run_divergence():
 
 
 def run_midblock():
-    script = Script(16, 400)
+    script = Script(16, 800)
     script.start()
     settings = {
         0: (config_word(3, 4, k=0, holdoff=200), init_word(0x0200, 256)),
@@ -932,6 +964,7 @@ def run_midblock():
     script.read(REG_DIVERGED, 0)
 
     fade_and_smoothing(script)
+    fading_carriers(script, blocks=600, restart=True, strong=True)
 
     script.note("S22 over alone")
     script.write(carrier_config(3), config_word(5, 2, k=0, holdoff=200))
@@ -1649,16 +1682,19 @@ def run_config_sweep():
     return script
 
 
-def fading_carriers(script, exponents=(2, 3, 4, 5), blocks=400, segment=40, restart=False):
+def fading_carriers(script, exponents=(2, 3, 4, 5), blocks=400, segment=40, restart=False, strong=False):
     """Four carriers at the given m on eight Rayleigh bins each.
 
     The model must follow a double-precision RLS on the same inputs. Every
     bin's mean E over the second half must stay within a factor 3 of it, and
     P must stay positive definite, or the stimulus is refused. With restart
-    set, every carrier is initialized again first.
+    set, every carrier is initialized again first. With strong set, the
+    eight bins of a carrier are the seven STRONG_CHANNELS and one fading bin
+    scaled to a largest clean component of 0.9, at the documented noise.
     """
-    script.note(f"Rayleigh bins, m {exponents[0]} to {exponents[-1]}")
-    numbers = [32 * k + 31 for k in range(8)]
+    kind = "strong bins" if strong else "Rayleigh bins"
+    script.note(f"{kind}, m {exponents[0]} to {exponents[-1]}")
+    numbers = [32 * k + (15 if strong else 31) for k in range(8)]
     settings = {c: (config_word(m, 4, k=2, holdoff=1), init_word(0x0200, 256)) for c, m in enumerate(exponents)}
     if restart:
         for c, (config, init) in settings.items():
@@ -1670,7 +1706,12 @@ def fading_carriers(script, exponents=(2, 3, 4, 5), blocks=400, segment=40, rest
     else:
         script.configure(settings, 0x00F)
     rng = random.Random(script.rng.randrange(1 << 30))
-    channels = {(c, n): FadingBin(rng) for c in range(4) for n in numbers}
+    if strong:
+        channels = {(c, n): StrongBin(rng, gains=STRONG_CHANNELS[k]) if k < len(STRONG_CHANNELS)
+                    else StrongBin(rng, peak=0.9, blocks=blocks)
+                    for c in range(4) for k, n in enumerate(numbers)}
+    else:
+        channels = {(c, n): FadingBin(rng) for c in range(4) for n in numbers}
     references = {(c, n): FloatRls(m, 4, 1.0) for c, m in enumerate(exponents) for n in numbers}
     model_sum = dict.fromkeys(channels, 0.0)
     reference_sum = dict.fromkeys(channels, 0.0)
@@ -1696,13 +1737,13 @@ def fading_carriers(script, exponents=(2, 3, 4, 5), blocks=400, segment=40, rest
     ratios = {key: model_sum[key] / reference_sum[key] for key in channels}
     for c in range(4):
         worst = [ratios[(c, n)] for n in numbers]
-        print(f"  config_sweep: carrier {c} at m {exponents[c]}, E over float RLS from {min(worst):.2f} "
-              f"to {max(worst):.2f}", file=sys.stderr)
+        print(f"  {kind}: carrier {c} at m {exponents[c]}, E over float RLS from "
+              f"{min(worst):.2f} to {max(worst):.2f}", file=sys.stderr)
     bad = {key: round(value, 2) for key, value in ratios.items() if not 1 / 3 <= value <= 3}
     if bad:
-        raise ValueError(f"Rayleigh bins: mean E strays from the float RLS by over 3 times: {bad}")
+        raise ValueError(f"{kind}: mean E strays from the float RLS by over 3 times: {bad}")
     if script.top.regs.diverged:
-        raise ValueError("Rayleigh bins: a carrier diverges")
+        raise ValueError(f"{kind}: a carrier diverges")
     script.check_dropped()
     script.read(REG_DIVERGED, 0)
 
