@@ -54,7 +54,10 @@ quantity with F fraction bits has the value ``integer * 2^-F``. The format of
 each quantity is given as (width, F). Every product is exact. Rounding happens
 only where this section shows a shift. ``v >> k`` is the floor of ``v *
 2^-k``, and ``rnd(v, k) = (v + 2^(k-1)) >> k`` rounds to nearest, ties
-upwards. ``sat_n(v)`` clamps v to the n-bit signed range. Complex quantities
+upwards. ``rup(v, k) = (v + 7 * 2^(k-2)) >> k`` is the floor of ``v * 2^-k
++ 7/4`` and ``rdn(v, k) = (v - 3 * 2^(k-2)) >> k`` the floor of ``v * 2^-k
+- 3/4``: the first lies 3/4 to 7/4 of an LSB above ``v * 2^-k``, the second
+as far below it. ``sat_n(v)`` clamps v to the n-bit signed range. Complex quantities
 hold the real part in the upper half of their field. The reference model in
 ``model/lovosice_model.py`` is bit-true to this section.
 
@@ -84,7 +87,9 @@ its smallest about 2^-m divided by the signal power of the bin. The fraction
 width f of P follows m_eff, as the table below gives, so that the largest
 eigenvalue keeps a margin of 2.6 (m of 2 and 3) or 1.3 (m of 4 and 5) to the
 range at the operating point, and the smallest keeps 8 or 16 units of 2^-f
-per unit of 2^-m divided by the signal power. The operating point is branch
+per unit of 2^-m divided by the signal power. On a strong bin that is only
+2 to 13 units, so every rounding of the update is directed so that it never
+lowers an eigenvalue of P (section 2.8). The operating point is branch
 noise 32 dB below full scale, 20 dB below a mean branch signal power of
 0.0625 (noise power 6.25e-4 per branch).
 
@@ -181,7 +186,8 @@ any P, den stays below 2^34.
     t1'  = sat18(rnd(t1, 10)), t2' = sat18(rnd(t2, 10))     (18, f + 5) per part
 
     S11  = |u1'|^2,  S22 = |u2'|^2,  S12 = u1' * conj(u2')  (F = 2f + 8)
-    S'   = sat18(rnd(S, 13)) for S11, S22, S12r, S12i        (18, 2f - 5)
+    S'   = sat18(rdn(S, 13)) for S11 and S22                 (18, 2f - 5)
+    S'   = sat18(rnd(S, 13)) for S12r and S12i               (18, 2f - 5)
 
 S11 or S22 leaves the 18-bit range only when P is far larger than the
 received power calls for, as after a fade. The update of P then follows
@@ -206,15 +212,38 @@ Each of P11, P22, P12r and P12i is updated as
 
 ::
 
-    A    = P - rnd(rn * S', L - 3)                          (F = f, wide)
-    B    = A + ((A * (2^m_eff + 1) + dP) >> 2*m_eff)        (division by lambda)
+    A    = P - rdn(rn * S', L - 3)                          (P11, P22; F = f, wide)
+    A    = P - rnd(rn * S', L - 3)                          (P12r, P12i)
+    B    = A + rup(A * (2^m_eff + 1), 2*m_eff)              (P11, P22; division by lambda)
+    B    = A + rnd(A * (2^m_eff + 1), 2*m_eff)              (P12r, P12i)
+
+Every rounding on the path of P is directed in the same way. A diagonal
+term that is taken from P (S11', S22' and their rn * S' terms) is rounded
+down by 3/4 to 7/4 of an LSB, one that is added to P (the division by
+lambda) is rounded up by as much, and an off-diagonal part is rounded to
+nearest, within 1/2 of an LSB. The error that one such rounding leaves in
+P is then a Hermitian matrix whose diagonal entries are at least 3/4 and
+whose off-diagonal entry is at most sqrt(2)/2 in magnitude, so it is
+positive definite, and the rounding raises every eigenvalue of P. The
+small eigenvalue of a strong bin, a few units of 2^-f, is thus never
+rounded through zero. The roundings of u' (section 2.5), of the inputs to q
+and of the reciprocal are not directed. They move the update in the signal
+direction by a small fraction of an LSB, and the exact update keeps its
+denominator above q by lambda. The strong-bin cases of the reference check
+(``make reference``) run the fixed channel of signal power 1.38, channels
+at the edge of the input range (signal power up to 3.1) and static and
+fading strong bins at m of 2 to 5, and P stays positive definite in every
+update of every one. The directed roundings add, on average, about 1.25
+LSB to each diagonal element per rounding, which raises the small
+eigenvalue of a strong bin by a few units.
 
 The four new elements are chosen together, by the first rule that applies.
 
 1. If S11 or S22 left the 18-bit range (section 2.6), the update of P is
-   dropped and ``rnd(P, 2)`` is written for all four elements. This brings a
-   P grown during a fade back into the range of u' and S' within a few
-   blocks, and dividing a positive definite matrix by four keeps it so.
+   dropped and ``rup(P, 2)`` is written for P11 and P22 and ``rnd(P, 2)``
+   for P12r and P12i. This brings a P grown during a fade back into the
+   range of u' and S' within a few blocks, and dividing a positive definite
+   matrix by four with these roundings keeps it so.
 2. If every B fits 16 bits, all four B are written.
 3. Otherwise ``sat16(C)`` is written, where ``C = A - rnd(A, 2)`` for P12r
    and P12i, and ``C = A - rnd(A, 2) + rnd(A11 + A22, 3)`` for P11 and P22.
@@ -226,11 +255,9 @@ The four new elements are chosen together, by the first rule that applies.
 
 Rules 1 and 3 set the saturation flag of the bin. The series of B stops at
 the 2^-2m term, which leaves a relative error below 2^-6 at m = 2 and below
-2^-12 at m = 4. dP is the dither of section 2.9, bits 2m - 1 to 0 above an
-offset of 0, 10, 20 and 21 for P11, P22, P12r and P12i. Its rounding is
-unbiased. A fixed rounding of B loses up to half an LSB in every update
-where A changes little, which on a strong bin at m = 5 moved the small
-eigenvalue of P (about 40 LSB) through zero.
+2^-12 at m = 4. Rule 3 acts only when an element of B has left 16 bits, so
+the trace of A is then above 2^15 units and C's small eigenvalue, at least
+an eighth of that trace, is far above its rounding.
 
 2.9 Power smoothing
 -------------------
@@ -245,11 +272,11 @@ The differences are formed at full width before the shift. dE and dR are
 drawn from a dither generator in each tracker, a 31-bit Fibonacci LFSR with
 the polynomial x^31 + x^28 + 1 and the seed 0x2F5AC3E1. The core reset and
 every init bin set it to the seed, and it is advanced by 31 steps for every
-other update, after the update has taken its draw. The E, R and P roundings
-of one update use the same draw. dE is bits 14:0 of the state and dR bits 29:15,
-each masked to their low s bits. The dither makes each step of E and R
-unbiased, so over a long run the mean of E equals the mean of ee and the
-mean of R that of rr, for every s. The noise power on the weights stream is
+other update, after the update has taken its draw. The E and R roundings of
+one update use the same draw; the update of P takes none. dE is bits 14:0
+of the state and dR bits 29:15, each masked to their low s bits. The
+dither makes each step of E and R unbiased, so over a long run the mean of
+E equals the mean of ee and the mean of R that of rr, for every s. The noise power on the weights stream is
 the new E.
 
 2.10 Initialization
