@@ -28,6 +28,19 @@ Bench              Runs
 =================  ===============================================================
 
 The workload runs print the latency and bin interval that the limits read.
+
+The ``midblock`` run ends its arithmetic cases with four carriers at M = 2,
+3, 4 and 5, after an init of each with P0 = 1.0, on eight strong bins each
+for 600 blocks at the documented noise: the fixed channel h1 = 2.3 + 2.4j,
+h2 = -2.9 - 1.6j (signal power 1.38), six channels whose largest clean
+sample component is 0.885 (in phase, in quadrature, opposed, one branch weak
+either way, and both at 45 degrees) and one fading bin scaled over the run
+to a largest clean component of 0.9. Its generator refuses the stimulus if
+P loses definiteness after any update, or if a bin's mean E over the
+second half strays over 3 times from a double-precision RLS on the same
+rounded inputs; on the model of commit bb16400 the ratios lie from 0.52 to
+1.56, and release 1.4's model is refused at block 16. The script holds
+26,327 of the 32,768 lines that the testbench reads.
 A short four-state simulation (``scripts/xcheck.sh``) runs Icarus on the
 top level, with the RTL elaborated to plain Verilog by Yosys first, and fails
 if ``rx_ready``, ``wt_valid``, ``ahb_hreadyout``, ``ahb_hresp`` or ``irq`` is
@@ -91,7 +104,8 @@ Run                Addition                                               Simula
 ``config_sweep``   the eight Rayleigh bins again for 200 blocks after an  497 to 610 us
                    init of every carrier, with m of 5, 4, 3 and 2 on
                    carriers 0 to 3, so that carrier 0 runs 1,600
-                   updates at m = 5 (catches the dither bit)
+                   updates at m = 5 (caught the dither bit of release
+                   1.3's division by lambda, which release 1.5 drops)
 ``midblock``       carrier 3 at m = 5 straight after an init with         319 to 337 us
                    p0 = 0x7FFF (P near 64 I), eight bins with x1 under
                    40 LSB per part and x2 up to full scale, each
@@ -100,9 +114,19 @@ Run                Addition                                               Simula
                    S22 overflow flag)
 =================  =====================================================  ==================
 
-With the additions the twelve top runs take 24.8 s of simulator CPU time in
-all, against 24.0 s before, and the longest script (``config_sweep``) holds
+With the additions the twelve top runs took 24.8 s of simulator CPU time in
+all, against 24.0 s before, and the longest script (``config_sweep``) held
 19,807 of the 32,768 lines that the testbench reads.
+
+Release 1.5 changes the tracker's P update (directed roundings, no dither
+of P) and adds the strong bins to ``midblock``. On the RTL and vectors of
+commit bb16400, ``signoff run --only lock,design,bench,mutants,coverage``
+caught 27 of 30 and 17 of 20 control mutants in the tracker and 28 of 30
+and 19 of 20 at the top. Every survivor of those draws is of a kind listed
+in the table above: the P22 B register enable, the error-power partial
+load, live step 2, the busy enable of the array and the clock-gate test
+enable in the tracker, and the clock-gate test enable, the
+``divergence_monitor`` count bit 7 and the busy enable at the top.
 
 The reason given for the ``divergence_monitor`` survivor is an argument from
 the start-slot grid, drawn from the RTL and from the twelve top runs in which
@@ -122,7 +146,10 @@ initialized after a core reset, so there the cut words are never read.
 
 The sign-off coverage check counts the lines and branches of the RTL reached
 by all runs of a bench, each module once however many instances it has, and
-requires 90% of each. On release 1.3's RTL, run 57's sign-off reached 280 of
+requires 90% of each. On release 1.5's RTL (commit bb16400), ``signoff run
+--only lock,design,bench,mutants,coverage`` reached 285 of 285 lines and
+115 of 115 branches in the tracker and 594 of 594 lines and 243 of 244
+branches at the top. On release 1.3's RTL, run 57's sign-off reached 280 of
 280 lines and 105 of 105 branches in the tracker and 589 of 589 lines and
 233 of 234 branches at the top. The branch left at the top is the clamp of
 M below 2 in ``rtl/trk_sched.sv`` (line 72), which the tracker's own bench

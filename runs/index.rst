@@ -151,14 +151,15 @@ levels and every own check and is the build of release 1.3
 (``clean_signoff_ninth``); its release bars and hand-off views, read back,
 are recorded in ``release_1_3``. Runs 58 to 63 (marked with an asterisk)
 built the tree of run 57's placed tracker in the six ways that their
-record gives, run 64 was a clean ``make signoff`` of commit db1e413, run 65
-repeated the ECO stage of both levels of run 64 with the ECO of commit
-dc96da4 (the top's row is its second try, at a margin of 0.20 ns), and
-run 66 built run 64's top again from its placement with a setup margin
-before routing. Run 67, a clean ``make signoff`` of commit dc96da4, is
-the build of release 1.4 (``clean_signoff_tenth``); its release bars and
-hand-off views, read back, are recorded in ``release_1_4``. The cell areas
-of runs 42 to 67 include the spare cells. Runs 18 and 21
+record gives. Run 64, a clean ``make signoff`` of commit db1e413, passed
+sign-off at both levels and every own check and is the build of release
+1.4 (``clean_signoff_tenth``); its release bars and hand-off views, read
+back, are recorded in ``release_1_4``. Run 65 repeated the ECO stage of
+both levels of run 64 with the ECO of commit dc96da4 (the top's row is its
+second try, at a margin of 0.20 ns), run 66 built run 64's top again from
+its placement with a setup margin before routing, and run 67, a clean
+``make signoff`` of commit dc96da4, failed the top's sign-off. The cell
+areas of runs 42 to 67 include the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first

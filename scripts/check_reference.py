@@ -48,7 +48,7 @@
 # power     M = 4, static bins, S = 0 to 15, 20 and 10 dB, windows of at least
 #           4 * 2^s updates after a warm-up of 512. ee is the model's own error
 #           power, read as E of a second tracker at S = 0 that takes the same
-#           updates in the same order, and so the same dither.
+#           updates in the same order.
 #           E starts the window from the window's mean ee, so no settling
 #           enters the mean. Over the window |sum(E)/sum(ee) - 1| stays below
 #           max(0.01, 4 sigma), where sigma = 2^s * sqrt(sum f(1 - f)) / sum(ee)
@@ -506,9 +506,9 @@ def power_stream(snr, s, bin, updates):
 def power_companion(path, snr, s):
     """Runs every bin of a power case at S = 0 in the order of the main run.
 
-    The P update takes its rounding from the tracker's dither, so only a
-    tracker that sees the same updates in the same order draws the same
-    dither and holds the same weights and P as the main run.
+    At S = 0 E takes no dither and equals ee. The weights and P take none
+    either, so the companion holds the same weights and P as the main run,
+    which the judge checks.
     """
     model = load_model(path)
     w_scale = 2 ** model.W_FRAC
