@@ -195,8 +195,8 @@ height. The table lists the findings and their cover.
    * - O6
      - The clock figures of section 7.3 came from an earlier outline. The new outline shortens the trunk's vertical leg by 15.12 um and every path inside a tracker by up to 15 um, so insertion can only fall and skew is unchanged
      - not a fault
-     - Section 7.3 takes its figures from flat timing of run 53, the build of release 1.2
-     - flat timing of run 53: insertion 3.262 to 3.810 ns and skew 0.548 ns at the slow corner, within 5.1 and 0.7 ns. Release 1.2's tree of ``sg13g2_buf_8`` raised both against run 50's 3.160 to 3.549 ns and 0.389 ns
+     - Section 7.3 takes its figures from flat timing of run 68, the build of release 1.5
+     - flat timing of run 68: insertion 3.186 to 3.683 ns and skew 0.497 ns at the slow corner, within 5.1 and 0.7 ns. Run 53 (release 1.2), whose tree of ``sg13g2_buf_8`` raised both against run 50's 3.160 to 3.549 ns and 0.389 ns, had 3.262 to 3.810 ns and 0.548 ns
    * - O7
      - The specification did not state the port budgets (3.8 ns, 3.0 ns, 9 ns)
      - minor

@@ -30,13 +30,13 @@ The main figures of the block are below.
 Item                                   Value
 =====================================  ======================================
 Die                                    2,820.96 x 2,381.28 um, aspect 1.185
-Placed cells                           13,199 in the spine, 54,919 in each
-                                       tracker, spare cells aside (run 64)
+Placed cells                           13,144 in the spine, 54,337 in each
+                                       tracker, spare cells aside (run 68)
 SRAMs                                  20 RM_IHPSG13_1P_256x32_c2_bm_bist,
                                        none in the spine
 Supply                                 one domain, VDD and VSS, 1.20 V
                                        nominal
-Power, sign-off workload               116.1 mW (run 64, estimate)
+Power, sign-off workload               111.9 mW (run 68, estimate)
 Clocks                                 ``core_clk`` 7.5 ns, ``hclk`` 20 ns,
                                        both 40 ns in scan shift
 =====================================  ======================================
@@ -185,7 +185,7 @@ TopMetal2   signals, supply straps (4.0 um every       --
 The kit's rule TM2.bR requires 5 um between two TopMetal2 lines where one of
 them is wider than 5 um and they run side by side for more than 50 um. Every
 TopMetal2 line of the block is at most 4.0 um wide, so the rule does not
-apply inside it, and the block's own check found no violation (run 64). The
+apply inside it, and the block's own check found no violation (run 68). The
 rule does apply between a chip line wider than 5 um and a block line beside
 it. A wide chip strap that runs along the north or south edge, parallel to
 the block's outermost straps, must therefore keep 5 um from them over any
@@ -249,18 +249,18 @@ chip's drop from its supply to the straps is not counted in it.
 
 The figures below compare the limit with the measured drop of both levels
 added. The added drop was measured at the typical corner with the
-workload's power, estimated high at 54.6 mW a tracker against the
-sign-off's 25.8 mW (run 64), so it is an estimate.
+workload's power, estimated high at 53.2 mW a tracker against the
+sign-off's 24.9 mW (run 68), so it is an estimate.
 
 ======  ====================  ===============================  ================
-Rail    Limit, tracker + top  Both levels added (run 64)       Left within 3%
+Rail    Limit, tracker + top  Both levels added (run 68)       Left within 3%
 ======  ====================  ===============================  ================
-VDD     2.0% + 1.0%           0.233% (estimate)                2.767%
-VSS     2.0% + 1.0%           0.210% (estimate)                2.790%
+VDD     2.0% + 1.0%           0.194% (estimate)                2.806%
+VSS     2.0% + 1.0%           0.239% (estimate)                2.761%
 ======  ====================  ===============================  ================
 
-Sign-off, which feeds each level at its own supply pins, measured 0.049% in
-the tracker and 0.043% at the top (run 64). If the chip counts its
+Sign-off, which feeds each level at its own supply pins, measured 0.048% in
+the tracker and 0.031% at the top (run 68). If the chip counts its
 own grid against the same 3% per rail, its share is at most the last column.
 A chip grid that feeds the straps only at their east and west ends adds a
 drop along each 2,821 um strap that these figures do not include.
@@ -281,26 +281,26 @@ clock pins with its registers. The chip's clock generator must drive the pin
 as the sign-off assumed (section 3.2) or the insertion delay changes.
 
 The insertion delay from the pin to every flop and SRAM clock pin, and the
-skew, were measured by flat timing of both routed levels (run 64). They are
+skew, were measured by flat timing of both routed levels (run 68). They are
 given below with the specification's limits of 5.1 ns and 0.7 ns, beside
 the mean arrival inside a tracker from its clock pin, which the tracker's
-sign-off measured (run 64).
+sign-off measured (run 68).
 
 =======  ==============================  ===========  ==============================
 Corner   Insertion, whole block ns       Skew ns      Mean arrival in a tracker ns
 =======  ==============================  ===========  ==============================
-slow     2.906 to 3.507                  0.600        2.046
-typ      1.796 to 2.185                  0.389        1.264
-fast     1.263 to 1.513                  0.250        0.832
+slow     3.186 to 3.683                  0.497        2.244
+typ      1.969 to 2.261                  0.292        1.390
+fast     1.382 to 1.577                  0.194        0.916
 =======  ==============================  ===========  ==============================
 
-At the slow corner the latest pin is a spine flop of the demultiplexer
-(``bin_data[198]_reg``) and the earliest a tracker flop of the input stage
-(``u_trk1/u_input.sum_q[15]_reg``).
+At the slow corner the latest pin is a tracker flop of the gain stage
+(``u_trk2/u1i[0]_reg``) and the earliest the dither register of a tracker
+(``u_trk0/u_update.dither[10]_reg``).
 ``hclk`` enters on the north edge and clocks the register file, the fabric
 ends of the crossings and ``irq`` (561 flops), with a tree of its own in
 the north half of the vertical arm. Its insertion delay at the slow corner
-is 1.223 to 1.485 ns, with a skew of 0.262 ns (flat timing, run 64).
+is 1.304 to 1.444 ns, with a skew of 0.140 ns (flat timing, run 68).
 
 5.2 Port budgets
 ----------------
@@ -346,8 +346,9 @@ left the setup slack below at the slow corner and the hold slack below at
 the fast corner (``runs/release_1_2.rst``). Release 1.3's views, read back
 the same way, give the top +0.153 ns of setup at the slow corner and
 +0.048 ns of hold at the fast corner, worst over every port and register
-(``runs/release_1_3.rst``), and release 1.4's give it +0.006 ns and
-+0.070 ns (``runs/release_1_4.rst``).
+(``runs/release_1_3.rst``), release 1.4's give it +0.006 ns and
++0.070 ns (``runs/release_1_4.rst``), and release 1.5's +0.052 ns and
++0.067 ns (``runs/release_1_5.rst``).
 
 =============================  ================  ================
 Ports                          Setup, slow ns    Hold, fast ns
@@ -361,15 +362,15 @@ Ports                          Setup, slow ns    Hold, fast ns
 =============================  ================  ================
 
 ``rx_data`` is the tightest port. With the chip's share of 3.8 ns, the
-block's path from it met setup at the slow corner with 0.113 ns to spare
-on the tracker views in run 64's sign-off, which uses revision 0.1.3 of
+block's path from it met setup at the slow corner with 0.173 ns to spare
+on the tracker views in run 68's sign-off, which uses revision 0.1.3 of
 the Liberty. Flat timing counts its budget from a tracker flop, which the
 fast corner clocks about 0.06 ns before the spine register that the top's
 sign-off counts from, so the top's flow repairs the stream inputs' hold
 with 0.06 ns more than the budget asks. Flat timing's worst paths of run
-64 lie inside the trackers (+0.167 ns of setup, +0.065 ns of hold), so
+68 lie inside the trackers (+0.140 ns of setup, +0.070 ns of hold), so
 every stream port keeps at least that much flat
-(``runs/clean_signoff_tenth.rst``).
+(``runs/clean_signoff_eleventh.rst``).
 
 6. Resets
 =========
@@ -432,14 +433,14 @@ while ``scan_en`` or ``test_mode`` is high. Core chain i runs from
 ``scan_out[i]``. Chain 8 holds the ``hclk`` flops alone. No chain ends on a
 synchronizer's first stage.
 
-The chains of the netlists of run 64, as the project's scan shift
+The chains of the netlists of run 68, as the project's scan shift
 simulation traced them, are below. The spare flops are on no chain.
 
 =======  ==========  =========================================  =======
 Chain    Clock       Flops in order                             Length
 =======  ==========  =========================================  =======
-0 to 6   core_clk    4 x 420 in the trackers, then 261 spine    1,941
-7        core_clk    4 x 417 in the trackers, then 260 spine    1,928
+0 to 6   core_clk    4 x 417 in the trackers, then 261 spine    1,929
+7        core_clk    4 x 410 in the trackers, then 260 spine    1,900
 8        hclk        561 spine                                  561
 =======  ==========  =========================================  =======
 
@@ -490,35 +491,35 @@ no mode.
 8.1 Sign-off
 ------------
 
-The results that bear on integration are below. They come from run 64, the
-clean ``make signoff`` of release 1.4 (``runs/clean_signoff_tenth.rst``),
-and its release bars (``runs/release_1_4.rst``).
+The results that bear on integration are below. They come from run 68, the
+clean ``make signoff`` of release 1.5 (``runs/clean_signoff_eleventh.rst``),
+and its release bars (``runs/release_1_5.rst``).
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
-Sign-off of ``rls_tracker``                 PASS, 29 checks        run 64
-Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 64
-Release bars, ``rls_tracker``               PASS, 30 checks        run 64
-Release bars, ``lovosice``                  PASS, 31 checks        run 64
-Tracker setup (slow), hold (fast)           +0.167 ns, +0.065 ns   run 64
-Top setup (slow), hold (fast), tracker      +0.113 ns, +0.091 ns   run 64
+Sign-off of ``rls_tracker``                 PASS, 29 checks        run 68
+Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 68
+Release bars, ``rls_tracker``               PASS, 30 checks        run 68
+Release bars, ``lovosice``                  PASS, 31 checks        run 68
+Tracker setup (slow), hold (fast)           +0.139 ns, +0.070 ns   run 68
+Top setup (slow), hold (fast), tracker      +0.173 ns, +0.091 ns   run 68
 views                                       (estimate)
-``hresetn`` recovery (slow), removal        +5.48 ns, +0.23 ns     run 64
+``hresetn`` recovery (slow), removal        +5.58 ns, +0.21 ns     run 68
 (fast), 9.0 ns in
-Flat timing, both levels, func, slow        +0.167 ns setup        run 64
-Flat timing, both levels, shift, slow       +5.678 ns setup        run 64
-Flat hold, both levels, every corner        +0.065 ns              run 64
-``scan_en`` change, 16,076 scan flops,      +13.522 ns setup,      run 64
-slow                                        +15.622 ns hold
-``scan_en`` change, fast                    +15.912 ns setup,      run 64
-                                            +16.893 ns hold
-DRC, LVS and antennas with the kit's decks  clean                  run 64
-TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 64
-Scan shift through every chain              9 of 9 chains pass     run 64
+Flat timing, both levels, func, slow        +0.140 ns setup        run 68
+Flat timing, both levels, shift, slow       +5.431 ns setup        run 68
+Flat hold, both levels, every corner        +0.070 ns              run 68
+``scan_en`` change, 15,964 scan flops,      +13.353 ns setup,      run 68
+slow                                        +15.677 ns hold
+``scan_en`` change, fast                    +15.799 ns setup,      run 68
+                                            +16.932 ns hold
+DRC, LVS and antennas with the kit's decks  clean                  run 68
+TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 68
+Scan shift through every chain              9 of 9 chains pass     run 68
 ==========================================  =====================  ==========
 
-The clone of run 64 lay beside the locked copy of the specification's
+The clone of run 68 lay beside the locked copy of the specification's
 limits, so sign-off's ``lock`` check ran at both levels and passed.
 
 The top's own sign-off reads the trackers through their Liberty abstracts,
@@ -529,9 +530,9 @@ timing finds about 0.1 ns later than the top's sign-off on the tracker
 views (``wt_data[51]_reg`` at 3.365 ns against a register inside
 ``u_trk1`` at 3.459 ns in run 30). The top's repair therefore keeps 0.15 ns
 of setup margin, and asks for 0.06 ns more hold on the stream inputs. Flat
-timing of run 64 passed with its worst setup path (+0.167 ns) and its worst
-hold path (+0.065 ns at the fast corner) both inside the trackers, against
-+0.113 ns of setup on the tracker views from ``rx_data[80]``.
+timing of run 68 passed with its worst setup path (+0.140 ns) and its worst
+hold path (+0.070 ns at the fast corner) both inside the trackers, against
++0.173 ns of setup on the tracker views from ``rx_data[80]``.
 
 8.2 Not checked
 ---------------
@@ -540,15 +541,15 @@ The following were not checked by sign-off or by the project's own scripts:
 
 * capture with ``test_mode`` high, and hold between the two clock domains
   during capture,
-* chip LVS of the power-aware netlists; the views of release 1.4 were only
+* chip LVS of the power-aware netlists; the views of release 1.5 were only
   read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
   netlists, SPEF and SDC with no error or warning) and the GDS in KLayout
   (no missing cell),
 * timing on revision 0.1.4 of the kit's standard-cell Liberty
   (``libs.ref``). The flow and sign-off use revision 0.1.3 from the flow's
   platform folder. On revision 0.1.4 the tracker's views read setup
-  -0.075 ns at the slow corner and hold +0.051 ns at the fast corner, and
-  the top's +0.006 ns setup and +0.070 ns hold (``runs/release_1_4.rst``).
+  -0.061 ns at the slow corner and hold +0.044 ns at the fast corner, and
+  the top's +0.052 ns setup and +0.067 ns hold (``runs/release_1_5.rst``).
   A chip timed on revision 0.1.4 must allow for this,
 * the IR drop at the slow and fast corners, with the chip's own grid, or with
   straps fed only at their ends,
@@ -561,5 +562,5 @@ The following were not checked by sign-off or by the project's own scripts:
   summed ratios of 209.5 and 209.2 against 200 in the top GDS of run 50
   (``runs/release_1_1.rst``). In the top GDS of run 53 it marks one of
   them, at 210.37 (``runs/release_1_2.rst``). It was not repaired, and the
-  stricter deck was not run on the GDS of releases 1.3 and 1.4. The kit's
-  antenna deck that sign-off runs passes both levels (run 64).
+  stricter deck was not run on the GDS of releases 1.3 to 1.5. The kit's
+  antenna deck that sign-off runs passes both levels (run 68).

@@ -704,13 +704,14 @@ from the tracker's Liberty view. The insertion delay from the corner pin to
 every flop and macro must stay within 5.1 ns and the skew within 0.7 ns.
 
 The table below gives the measured split at each corner, from flat timing
-in func mode of run 64, the build of release 1.4, with the range inside a
+in func mode of run 68, the build of release 1.5, with the range inside a
 tracker from its own final clock report. At the slow corner the latest
-sink is a spine flop of the demultiplexer (``bin_data[198]_reg``) at
-3.507 ns and the earliest a tracker flop of the input stage at 2.906 ns.
+sink is a tracker flop of the gain stage (``u_trk2/u1i[0]_reg``) at
+3.683 ns and the earliest the dither register of ``u_trk0`` at 3.186 ns.
 The tracker's own range and the trunk do not add exactly to the flat
 figures, because the two are read from different timing sessions. Release
-1.2 (run 53) had 3.262 to 3.810 ns and a skew of 0.548 ns at the slow
+1.4 (run 64) had 2.906 to 3.507 ns and a skew of 0.600 ns at the slow
+corner, release 1.2 (run 53) had 3.262 to 3.810 ns and a skew of 0.548 ns at the slow
 corner, release 1.1 (run 50) 3.160 to 3.549 ns and 0.389 ns, release 1.0
 (run 33) 3.198 to 3.649 ns and 0.451 ns, and run 13 3.129 to 3.674 ns and
 0.544 ns.
@@ -718,9 +719,9 @@ corner, release 1.1 (run 50) 3.160 to 3.549 ns and 0.389 ns, release 1.0
 =======  ===================  ====================  ==========  ==========
 Corner   Insertion, all ns    Inside a tracker ns   Skew ns     Limit ns
 =======  ===================  ====================  ==========  ==========
-slow     2.906 to 3.507       1.852 to 2.433        0.600       5.1, 0.7
-typ      1.796 to 2.185       1.108 to 1.440        0.389       5.1, 0.7
-fast     1.263 to 1.513       0.758 to 0.977        0.250       5.1, 0.7
+slow     3.186 to 3.683       2.145 to 2.648        0.497       5.1, 0.7
+typ      1.969 to 2.261       1.290 to 1.581        0.292       5.1, 0.7
+fast     1.382 to 1.577       0.885 to 1.077        0.194       5.1, 0.7
 =======  ===================  ====================  ==========  ==========
 
 7.4 Outline

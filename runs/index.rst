@@ -98,6 +98,8 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 66*   top         dc96da4      ECO, extracted    +0.178    0.000    +0.092    --        --     --              ``clean_signoff_tenth``
 67    tracker     dc96da4      sign-off, PASS    +0.150    0.000    +0.065    0         0      709,470         ``clean_signoff_tenth``
 67    top         dc96da4      sign-off, FAIL    +0.308    0.000    +0.079    0         57     293,436         ``clean_signoff_tenth``
+68    tracker     bb16400      sign-off, PASS    +0.139    0.000    +0.070    0         0      701,563         ``clean_signoff_eleventh``
+68    top         bb16400      sign-off, PASS    +0.173    0.000    +0.091    0         0      290,407         ``clean_signoff_eleventh``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -158,8 +160,12 @@ back, are recorded in ``release_1_4``. Run 65 repeated the ECO stage of
 both levels of run 64 with the ECO of commit dc96da4 (the top's row is its
 second try, at a margin of 0.20 ns), run 66 built run 64's top again from
 its placement with a setup margin before routing, and run 67, a clean
-``make signoff`` of commit dc96da4, failed the top's sign-off. The cell
-areas of runs 42 to 67 include the spare cells. Runs 18 and 21
+``make signoff`` of commit dc96da4, failed the top's sign-off. Run 68, a
+clean ``make signoff`` of commit bb16400 with release 1.5's tracker RTL,
+passed sign-off at both levels and every own check and is the build of
+release 1.5 (``clean_signoff_eleventh``); its release bars and hand-off
+views, read back, are recorded in ``release_1_5``. The cell areas of runs
+42 to 68 include the spare cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
@@ -171,8 +177,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of run 67. ``rls_tracker_route.png`` shows the
-routed tracker of run 67 and ``lovosice_route.png`` the routed top of run 67,
+show the placed levels of run 68. ``rls_tracker_route.png`` shows the
+routed tracker of run 68 and ``lovosice_route.png`` the routed top of run 68,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows
