@@ -233,9 +233,10 @@ denominator above q by lambda. The strong-bin cases of the reference check
 (``make reference``) run the fixed channel of signal power 1.38, channels
 at the edge of the input range (signal power up to 3.1) and static and
 fading strong bins at m of 2 to 5, and P stays positive definite in every
-update of every one. The directed roundings add, on average, about 1.25
-LSB to each diagonal element per rounding, which raises the small
-eigenvalue of a strong bin by a few units.
+update of every one. Each directed rounding moves a diagonal element by
+1.25 LSB of its own format on average, towards a larger P, which raises
+the small eigenvalue of a strong bin to about three times its exact value
+(``runs/strong_bin_mend.rst``).
 
 The four new elements are chosen together, by the first rule that applies.
 

@@ -66,6 +66,12 @@ Division, rn S' and S' directed, and the     0 / 0 / 0 / 0          0.48 to 1.32
 division by four of rule 1 (the mend)
 ===========================================  =====================  ===========================
 
+On the fixed channel (30 seeds of 2,000 updates) the mend held the small
+eigenvalue's mean over the second half at 16.7 units at m = 3 and 38.6 at
+m = 5, against the exact 2^(f-m)/Ps of 5.8 and 11.6, with a standard
+deviation over the second half of 0.69 and 0.96 units. At m = 2 the quarter-trace rule of
+section 2.8 acts on a few updates and lifts it far higher for a while.
+
 The rows marked (28) count the 28 fixed-channel bins of the five-kind run
 in place of the 30 seeds. Release 1.4's run of the five kinds covered the
 first three only.
@@ -145,6 +151,6 @@ lock,design,bench,mutants,coverage``).
   LSB, and the strong-bin cases are the evidence that it is enough; it is
   not a proof.
 * On the edge channels the MMSE (1.2e-5 to 2e-5) lies below one LSB of E
-  (3.05e-5). ee rounds |e'|^2 to nearest, so over short windows E reads
+  (3.05e-5). ee rounds ``|e'|^2`` to nearest, so over short windows E reads
   from about 0.4 to 1.6 times the reference's on those bins; over the
   1,000 updates of the check's window it stays within 0.63 to 1.41.
