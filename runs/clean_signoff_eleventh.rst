@@ -78,9 +78,10 @@ antenna (``net6832`` before ``wire7968/A``) and no clock net.
 
 In flat timing the latest core flop is ``u_trk2/u1i[0]_reg`` (3.683 ns at
 the slow corner) and the earliest ``u_trk0/u_update.dither[10]_reg``
-(3.186 ns). The tracker's mean clock arrival rose from 2.046 to 2.244 ns
-at the slow corner, so the block's latest flop is now inside a tracker and
-the skew fell by 0.103 ns. ``hclk`` reaches its 561 flops in 1.304 to
+(3.186 ns). The tracker's own tree spreads its sinks over 0.503 ns at the
+slow corner against 0.581 ns (final clock reports), and its mean arrival
+rose from 2.046 to 2.244 ns (sign-off), so the block's skew fell by
+0.103 ns and its latest flop is now inside a tracker. ``hclk`` reaches its 561 flops in 1.304 to
 1.444 ns (skew 0.140 ns). Flat setup is worst inside the trackers
 (+0.140 ns) and flat hold too (+0.070 ns at the fast corner). The
 ``scan_en`` change is timed into 15,964 scan flops.
