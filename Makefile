@@ -94,7 +94,7 @@ $(1)/4_pdn.odb: $(1)/pdn.stamp
 	$$(call run,$(1),pdn,$(2),$(OPENROAD) flow/$(6))
 
 $(1)/global_place.stamp: $(1)/4_pdn.odb FORCE
-	@$(STAMP) $$@ flow/common.tcl flow/global_place.tcl flow/pins_$(3).tcl flow/stitch_$(3).tcl \
+	@$(STAMP) $$@ flow/common.tcl flow/global_place.tcl flow/diodes.tcl flow/pins_$(3).tcl flow/stitch_$(3).tcl \
 	  flow/$(2).tcl#placement flow/$(2).tcl#floorplan flow/$(2).tcl#scan flow/$(2).tcl#extraction \
 	  constraints/$(2).sdc $(1)/4_pdn.odb
 $(1)/5_global_place.odb: $(1)/global_place.stamp
@@ -113,7 +113,7 @@ $(1)/7_cts.odb: $(1)/cts.stamp
 	$$(call run,$(1),cts,$(2),$(OPENROAD) flow/cts.tcl)
 
 $(1)/global_route.stamp: $(1)/7_cts.odb $(7) FORCE
-	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/global_route.tcl $(wildcard flow/diodes_$(3).tcl) \
+	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/global_route.tcl flow/diodes.tcl \
 	  flow/$(2).tcl#routing flow/$(2).tcl#clock flow/$(2).tcl#placement flow/$(2).tcl#extraction \
 	  constraints/$(2).sdc $(1)/7_cts.odb $(7)
 $(1)/8_grt.odb: $(1)/global_route.stamp
@@ -126,7 +126,7 @@ $(1)/9_route.odb: $(1)/route.stamp
 	$$(call run,$(1),route,$(2),$(OPENROAD) flow/route.tcl)
 
 $(1)/eco.stamp: $(1)/9_route.odb $(7) FORCE
-	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/antenna.tcl flow/eco.tcl flow/extract.tcl flow/$(2).tcl#eco flow/$(2).tcl#extraction \
+	@$(STAMP) $$@ flow/common.tcl flow/reports.tcl flow/antenna.tcl flow/diodes.tcl flow/eco.tcl flow/extract.tcl flow/$(2).tcl#eco flow/$(2).tcl#extraction \
 	  flow/$(2).tcl#routing flow/$(2).tcl#clock flow/$(2).tcl#placement constraints/$(2).sdc $(1)/9_route.odb $(7)
 $(1)/10_eco.odb: $(1)/eco.stamp
 	$$(call run,$(1),eco,$(2),$(OPENROAD) flow/eco.tcl)

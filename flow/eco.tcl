@@ -20,6 +20,7 @@ read_db $build/9_route.odb
 read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source flow/diodes.tcl
 set_corner_rc $repair_corners
 set_dont_use $dont_use
 set_routing_layers -signal $route_bottom-$route_top
@@ -275,6 +276,9 @@ while 1 {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+  # A buffer put into a net at a hardened block's edge can leave the pin
+  # without its diode (flow/diodes.tcl).
+  ensure_diodes eco$round
   # Only new and resized cells are legalized. Unchanged cells are locked,
   # because a clock trunk buffer that moved half a micron lost a segment of
   # its double-width route when the router patched the net again.

@@ -64,6 +64,11 @@ source $stitch_script
 # --------------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell [lindex $port_driver 0]
 source $pins_script
+# Diodes of the input ports, beside their pins (flow/diodes.tcl)
+if {[info exists port_diodes] && $port_diodes} {
+  source flow/diodes.tcl
+  place_port_diodes [list $pin_clock]
+}
 
 set placement_args [list -density $place_density -routability_driven]
 if {$timing_driven} {

@@ -18,10 +18,12 @@ dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Level-specific cells ahead of routing
-if {[info exists diode_script]} {
-  source $diode_script
-}
+# Diodes at the edges of hardened blocks (flow/diodes.tcl)
+source flow/diodes.tcl
+ensure_diodes grt
+global_connect
+detailed_placement
+check_placement -verbose
 
 # --------------------------------------------------------------------------
 #  Global route
@@ -44,6 +46,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
+# A repair that buffered a net can leave a pin without its diode.
+ensure_diodes grt_repaired
+global_connect
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $build/reports/grt_congestion_repaired.rpt

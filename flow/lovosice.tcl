@@ -129,7 +129,8 @@ set hold_buffer_percent  10
 # --------------------------------------------------------------------------
 #  Routing
 # --------------------------------------------------------------------------
-set diode_script         flow/diodes_top.tcl
+# A diode counts as beside its pin within this distance (flow/diodes.tcl).
+set diode_reach          20.0
 # The top's cells are few and lie in the spine, so the lower layers keep
 # less room free than in the tracker. At 0.65 on Metal2 and 0.5 on Metal3,
 # 16 gcells where the vertical arm meets the north trackers' edges stayed

@@ -37,6 +37,8 @@ set pin_clock        core_clk
 set pin_clock_offset 6.0
 set side_span        320.0
 set corner_keepout   4.0
+# Each input port but the clock has a diode beside its pin (flow/diodes.tcl).
+set port_diodes      1
 
 # Routing
 set route_bottom     Metal2
@@ -150,6 +152,9 @@ set delay_run_tolerance  0.015
 # Free capacity kept per layer at global route. Crowded Metal2 slows the
 # detailed router most.
 set route_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# A diode counts as beside its pin within this distance (flow/diodes.tcl).
+# The SRAMs' halo keeps their diodes 5 um or more from their pins.
+set diode_reach          20.0
 set antenna_iterations   5
 set antenna_margin       10
 set antenna_rounds       3
