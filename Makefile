@@ -17,6 +17,8 @@ $(error THREADS=$(THREADS): the released layouts and their figures are from THRE
 endif
 endif
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PY := openroad -python -no_splash -exit
+PYTHON_EXE ?= python3
 YOSYS    := TMPDIR=/tmp yosys -c
 STAMP    := scripts/stamp.sh
 
@@ -399,9 +401,36 @@ flat-timing: $(TRK)/final.odb $(TOP)/final.odb
 	  > build/flat/cases/stray_flop.log
 	grep -q '1 sinks without a propagated clock (first: stray_sdfrbpq_1_0/CLK)' build/flat/cases/stray_flop.log
 
+# Antennas read from both GDS with the metal and gates inside the macros,
+# by the stricter copy of the kit's deck (scripts/antenna_gds.sh), and its
+# verdict on three generated gates: one without a diode and one whose diode
+# only Metal4 joins must be marked, one whose diode Metal1 joins must not.
+# The two levels run side by side, 4 threads each.
+ANTENNA := build/antenna
+.PHONY: antenna-gds antenna-gds-cases
+antenna-gds-cases:
+	$(PYTHON_EXE) tests/cases/antenna_gates.py $(ANTENNA)/cases
+	THREADS=1 scripts/antenna_gds.sh $(ANTENNA)/cases/antenna_bare.gds antenna_case $(ANTENNA)/cases/bare --expect-fail
+	THREADS=1 scripts/antenna_gds.sh $(ANTENNA)/cases/antenna_high_diode.gds antenna_case $(ANTENNA)/cases/high_diode --expect-fail
+	THREADS=1 scripts/antenna_gds.sh $(ANTENNA)/cases/antenna_low_diode.gds antenna_case $(ANTENNA)/cases/low_diode
+
+antenna-gds: antenna-gds-cases $(TRK)/final.gds $(TOP)/final.gds $(TRK)/final.odb $(TOP)/final.odb
+	@status=0; \
+	THREADS=4 scripts/antenna_gds.sh $(TRK)/final.gds rls_tracker $(ANTENNA)/rls_tracker > $(ANTENNA)/rls_tracker.log 2>&1 & trk=$$!; \
+	THREADS=4 scripts/antenna_gds.sh $(TOP)/final.gds lovosice $(ANTENNA)/lovosice > $(ANTENNA)/lovosice.log 2>&1 & top=$$!; \
+	wait $$trk || status=1; wait $$top || status=1; \
+	cat $(ANTENNA)/rls_tracker.log $(ANTENNA)/lovosice.log; \
+	for level in rls_tracker lovosice; do \
+	  [ -f $(ANTENNA)/$$level/gates.tsv ] || continue; \
+	  $(OPENROAD_PY) scripts/antenna_nets.py $(ANTENNA)/$$level/gates.tsv $(ANTENNA)/$$level/nets.tsv \
+	    rls_tracker=$(TRK)/final.odb lovosice=$(TOP)/final.odb > $(ANTENNA)/$$level/nets.log 2>&1 || status=1; \
+	  grep '^antenna-nets:' $(ANTENNA)/$$level/nets.log || true; \
+	done; \
+	exit $$status
+
 # Every own check, each run even when another failed
 OWN_CHECKS := check-withdrawn check-floorplan-trk check-floorplan-top check-cases scan-shift \
-              flat-timing ir-total tm2-spacing xcheck
+              flat-timing ir-total tm2-spacing antenna-gds xcheck
 .PHONY: xcheck
 xcheck:
 	scripts/xcheck.sh

@@ -64,6 +64,9 @@ step function-top verdict "$out/function-top.txt" \
   signoff run signoff/lovosice.toml --only lock,design,bench,mutants,coverage --out "$out/so-function-top"
 step xcheck scripts/xcheck.sh
 
+# The stricter antenna reading on its generated gates
+step antenna-cases make antenna-gds-cases
+
 # The model's arithmetic against a double-precision RLS, and the same check
 # refusing release 1.2's arithmetic
 step reference make reference
