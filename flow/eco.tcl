@@ -104,6 +104,13 @@ proc repair_slew_violators {round} {
   }
   set count 0
   foreach net $nets {
+    # A buffer put at a port earlier in this loop can leave a later net of
+    # the list without its database net; it is then left to the next round.
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL"} {
+      puts "eco: a net over its slew limit has no database net after an earlier repair, left to the next round"
+      continue
+    }
     set driver ""
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[get_property $pin direction] eq "output"} { set driver $pin }
@@ -126,10 +133,13 @@ proc repair_slew_violators {round} {
       replace_cell $inst $larger
       puts "eco: [get_full_name $inst] sized from $master to $larger for the slew of [get_full_name $net]"
     } else {
-      set db_net [sta::sta_to_db_net $net]
       if {$driver ne ""} {
         lassign [[sta::sta_to_db_inst $inst] getLocation] x y
       } else {
+        if {![llength [$db_net getBTerms]]} {
+          puts "eco: [$db_net getName] is over its slew limit with neither a driver nor a port, left to the next round"
+          continue
+        }
         set box [[lindex [[lindex [$db_net getBTerms] 0] getBPins] 0] getBBox]
         set x [$box xCenter]
         set y [$box yCenter]
