@@ -117,6 +117,37 @@ foreach inst $trackers {
 # --------------------------------------------------------------------------
 source $pins_script
 
+# Ports under the flow's case analysis (test_mode) are left unbuffered by
+# buffer_ports, so their port alone drives every tracker pin on them. Each
+# gets a buffer amid its loads, which the placer then moves, and which the
+# repairs treat as any other driver.
+foreach name $case_port_buffers {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+    error "floorplan: no port net $name to buffer"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  # The standard cells are not placed yet: the pins of the placed
+  # trackers give the location.
+  set loads [llength [$net getITerms]]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getPlacementStatus] ne "FIRM"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {!$count} { error "floorplan: port net $name reaches no placed tracker" }
+  set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  # insert_buffer crashes without explicit names
+  insert_buffer -buffer_cell [lindex $case_port_buffer 0] -net $name -location $location \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  puts "floorplan: $name buffered at $location for $loads loads"
+}
+
 set_routing_layers -signal $route_bottom-$route_top
 
 # --------------------------------------------------------------------------
