@@ -49,8 +49,8 @@ set pin_clock_offset 8.0
 set north_reach      40.0
 # Ports that the flow holds by case analysis, so that buffer_ports leaves
 # them out, and the buffer each gets amid its loads (flow/floorplan_top.tcl).
-# test_mode's port alone drove the four trackers over 2.1 mm of wire, 0.84 ns
-# of slew against 0.75 at the north trackers after the ECO of run 70.
+# test_mode reaches the four trackers' pins over about 2.1 mm of wire,
+# more than its port alone drives within the slew limit.
 set case_port_buffers {test_mode}
 set case_port_buffer  {sg13g2_buf_8 X}
 set pin_layers_ver   {Metal2 Metal4}
@@ -136,10 +136,9 @@ set hold_buffer_percent  10
 #  Routing
 # --------------------------------------------------------------------------
 # A diode counts as beside its pin within this distance (flow/diodes.tcl).
-# The spine is crowded at the trackers' edges, and run 70 legalized most of
-# the diodes beside tracker pins 20 to 90 um from them; at a reach of 20 um
-# each later round gave such a pin another diode (four on u_trk0's
-# in_bin[3], whose net then reached its slew limit).
+# The spine is crowded at the trackers' edges, where the legalizer puts
+# most diodes beside tracker pins 20 to 90 um from them; with a shorter
+# reach each later round would give such a pin another diode.
 set diode_reach          100.0
 # The top's cells are few and lie in the spine, so the lower layers keep
 # less room free than in the tracker. At 0.65 on Metal2 and 0.5 on Metal3,
