@@ -192,7 +192,20 @@ the block's outermost straps, must therefore keep 5 um from them over any
 stretch longer than 50 um. The chip's own check must cover that boundary,
 because the block's check does not see chip shapes.
 
-3.5 Spare cells
+3.5 Antennas at the ports
+-------------------------
+
+Each input port of ``rls_tracker`` but the clock has an antenna diode of
+its own beside its pin, inside the block, and the top puts a further
+diode beside every tracker pin and beside every gate that a tracker
+drives (``flow/diodes.tcl``). ``lovosice`` itself has no diode at its
+ports, and its LEF abstract carries no antenna areas of the wire and gates
+behind them. The chip must therefore put a diode beside each input pin of
+the block, on the pin's own layer or below it, and judge the nets that
+cross the block's edge on the merged GDS, as the block's own stricter
+antenna check does for its two levels.
+
+3.6 Spare cells
 ---------------
 
 From release 1.1, both levels carry clusters of spare cells, so that a
@@ -556,11 +569,10 @@ The following were not checked by sign-off or by the project's own scripts:
 * clock slew, on which the SDC sets no limit,
 * the TopMetal2 spacing between the block's straps and chip lines beside the
   outline,
-* two gates inside ``rls_tracker`` that a stricter reading of the kit's
-  antenna deck, which gives no credit to a diode that only a higher metal
-  joins and sums the ratios of all metals up to each layer, marks at
-  summed ratios of 209.5 and 209.2 against 200 in the top GDS of run 50
-  (``runs/release_1_1.rst``). In the top GDS of run 53 it marks one of
-  them, at 210.37 (``runs/release_1_2.rst``). It was not repaired, and the
-  stricter deck was not run on the GDS of releases 1.3 to 1.5. The kit's
-  antenna deck that sign-off runs passes both levels (run 68).
+* antennas by the kit's own deck on the chip's merged GDS. Sign-off's
+  antenna check reads each level's routed database and cannot see a net
+  whose gate lies inside a hardened block; the block's own check
+  ``make antenna-gds`` reads both of its GDS with a stricter copy of the
+  kit's deck, which credits a diode or driver only on the layers that join
+  it to the gate (run 71: no gate over 220 at either level, one
+  top gate at a summed ratio of 200.05).

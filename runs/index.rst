@@ -100,6 +100,12 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 67    top         dc96da4      sign-off, FAIL    +0.308    0.000    +0.079    0         57     293,436         ``clean_signoff_tenth``
 68    tracker     bb16400      sign-off, PASS    +0.139    0.000    +0.070    0         0      701,563         ``clean_signoff_eleventh``
 68    top         bb16400      sign-off, PASS    +0.173    0.000    +0.091    0         0      290,407         ``clean_signoff_eleventh``
+69    tracker     08d88c5      sign-off, PASS    +0.139    0.000    +0.070    0         0      701,563         ``antenna_diodes``
+69    top         08d88c5      GDS               --        --       --        0         --     290,407         ``antenna_diodes``
+70    tracker     5709c67      sign-off, PASS    +0.179    0.000    +0.075    0         0      709,265         ``antenna_diodes``
+70    top         5709c67      GDS               --        --       --        0         --     --              ``antenna_diodes``
+71    tracker     9923949      sign-off, PASS    +0.179    0.000    +0.075    0         0      709,265         ``antenna_diodes``
+71    top         9923949      sign-off, PASS    +0.225    0.000    +0.089    0         0      292,485         ``antenna_diodes``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -164,8 +170,15 @@ its placement with a setup margin before routing, and run 67, a clean
 clean ``make signoff`` of commit bb16400 with release 1.5's tracker RTL,
 passed sign-off at both levels and every own check and is the build of
 release 1.5 (``clean_signoff_eleventh``); its release bars and hand-off
-views, read back, are recorded in ``release_1_5``. The cell areas of runs
-42 to 68 include the spare cells. Runs 18 and 21
+views, read back, are recorded in ``release_1_5``. Run 69 built commit
+08d88c5 (release 1.5's layouts) on a new machine; its top, whose sign-off
+was not run, failed the stricter antenna reading. Run 70 built the flow
+with antenna diodes at the block edges (its tracker's row is after the
+ECO fix of commit 5709c67, which gave the same database); its top ended
+the ECO over the slew limit. Run 71 built the top again with commit
+9923949 on run 70's tracker and passed sign-off at both levels
+(``antenna_diodes``). The cell areas of runs 42 to 71 include the spare
+cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
 timing groups, with the constraints of commit d625413. Run 17 was the first
