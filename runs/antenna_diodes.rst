@@ -107,10 +107,10 @@ list that had no database net any more, and the stage stopped. Commit
 
 Run 70 was ``make -j2 signoff THREADS=8`` with the flow of commit 8fc11f5
 in a copy of the working tree beside the locked copy, on run 69's
-synthesized tracker. The tracker's global placement put its 121 port
+synthesized tracker netlist. The tracker's global placement put its 121 port
 diodes; global route added 592 diodes beside SRAM pins and SRAM-driven
 gates before routing and 254 after its repairs; the ECO added 266 more
-(section 5). The tracker passed sign-off (29 checks): +0.178 ns setup,
+(section 5). The tracker passed sign-off (29 checks): +0.179 ns setup,
 +0.075 ns hold, 25.04 mW. The stricter reading of its GDS marked nothing
 (761 s at 3 threads).
 
@@ -158,9 +158,12 @@ corner. Added IR drop 0.298% (VDD) and 0.241% (VSS).
 ============
 
 * Where the legalizer put a diode farther than the level's reach from its
-  pin, a later round gave the pin another: most of the tracker's 266 ECO
-  diodes and part of the 254 after global route's repairs. The tracker's
-  reach (20 um) was not changed, since that rebuilds the tracker.
+  pin, a later round gave the pin another. Each of the tracker's 266 ECO
+  diodes and 254 diodes from after global route's repairs shares its net
+  with an earlier diode (about 2,800 um2 in all); whether that earlier
+  diode lies beside another pin of the same net was not counted. The
+  tracker's reach (20 um) was not changed, since that rebuilds the
+  tracker.
 * Nothing in the flow checks the layer on which the router joins a diode;
   only the reading of the GDS does, after the flow.
 * Run 71 is not a build from an empty folder, and not a release: the
