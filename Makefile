@@ -521,3 +521,12 @@ handoff-top: $(TOP)/final.odb $(TOP)/final.gds $(VIEWS)
 	$(call run,$(TOP),handoff_func,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=func $(OPENROAD) flow/handoff.tcl)
 	$(call run,$(TOP),handoff_shift,lovosice,HANDOFF_DIR=$(HANDOFF)/lovosice HANDOFF_VIEW=sdc SIGNOFF_MODE=shift $(OPENROAD) flow/handoff.tcl)
 	scripts/handoff.sh lovosice $(TOP) $(HANDOFF)/lovosice
+
+# The views read back as an integrator reads them: each level and corner in
+# a fresh session from the hand-off folder and the kit as installed, with
+# the flow's and the kit's standard-cell Liberty (scripts/readback.sh). Not
+# part of make signoff or CI.
+READBACK ?= build/readback
+.PHONY: readback
+readback:
+	scripts/readback.sh $(HANDOFF) $(READBACK)
