@@ -360,8 +360,9 @@ the fast corner (``runs/release_1_2.rst``). Release 1.3's views, read back
 the same way, give the top +0.153 ns of setup at the slow corner and
 +0.048 ns of hold at the fast corner, worst over every port and register
 (``runs/release_1_3.rst``), release 1.4's give it +0.006 ns and
-+0.070 ns (``runs/release_1_4.rst``), and release 1.5's +0.052 ns and
-+0.067 ns (``runs/release_1_5.rst``).
++0.070 ns (``runs/release_1_4.rst``), release 1.5's +0.052 ns and
++0.067 ns (``runs/release_1_5.rst``), and release 1.6's +0.093 ns and
++0.067 ns (``runs/release_1_6.rst``).
 
 =============================  ================  ================
 Ports                          Setup, slow ns    Hold, fast ns
@@ -504,35 +505,38 @@ no mode.
 8.1 Sign-off
 ------------
 
-The results that bear on integration are below. They come from run 68, the
-clean ``make signoff`` of release 1.5 (``runs/clean_signoff_eleventh.rst``),
-and its release bars (``runs/release_1_5.rst``).
+The results that bear on integration are below. They come from run 73,
+the clean ``make signoff`` of release 1.6
+(``runs/clean_signoff_twelfth.rst``), and its release bars
+(``runs/release_1_6.rst``).
 
 ==========================================  =====================  ==========
 Check                                       Result                 Run
 ==========================================  =====================  ==========
-Sign-off of ``rls_tracker``                 PASS, 29 checks        run 68
-Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 68
-Release bars, ``rls_tracker``               PASS, 30 checks        run 68
-Release bars, ``lovosice``                  PASS, 31 checks        run 68
-Tracker setup (slow), hold (fast)           +0.139 ns, +0.070 ns   run 68
-Top setup (slow), hold (fast), tracker      +0.173 ns, +0.091 ns   run 68
+Sign-off of ``rls_tracker``                 PASS, 29 checks        run 73
+Sign-off of ``lovosice``, tracker views     PASS, 30 checks        run 73
+Release bars, ``rls_tracker``               PASS, 30 checks        run 73
+Release bars, ``lovosice``                  PASS, 31 checks        run 73
+Tracker setup (slow), hold (fast)           +0.179 ns, +0.075 ns   run 73
+Top setup (slow), hold (fast), tracker      +0.225 ns, +0.089 ns   run 73
 views                                       (estimate)
-``hresetn`` recovery (slow), removal        +5.58 ns, +0.21 ns     run 68
+``hresetn`` recovery (slow), removal        +5.65 ns, +0.31 ns     run 73
 (fast), 9.0 ns in
-Flat timing, both levels, func, slow        +0.140 ns setup        run 68
-Flat timing, both levels, shift, slow       +5.431 ns setup        run 68
-Flat hold, both levels, every corner        +0.070 ns              run 68
-``scan_en`` change, 15,964 scan flops,      +13.353 ns setup,      run 68
-slow                                        +15.677 ns hold
-``scan_en`` change, fast                    +15.799 ns setup,      run 68
-                                            +16.932 ns hold
-DRC, LVS and antennas with the kit's decks  clean                  run 68
-TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 68
-Scan shift through every chain              9 of 9 chains pass     run 68
+Flat timing, both levels, func, slow        +0.179 ns setup        run 73
+Flat timing, both levels, shift, slow       +5.988 ns setup        run 73
+Flat hold, both levels, every corner        +0.075 ns              run 73
+``scan_en`` change, 15,964 scan flops,      +13.121 ns setup,      run 73
+slow                                        +15.717 ns hold
+``scan_en`` change, fast                    +15.773 ns setup,      run 73
+                                            +16.922 ns hold
+DRC, LVS and antennas with the kit's decks  clean                  run 73
+Antennas, stricter reading of both GDS      0 over 220, 1 at       run 73
+                                            200.05 (stands)
+TopMetal2 wide-line spacing (TM2.bR)        0 violations           run 73
+Scan shift through every chain              9 of 9 chains pass     run 73
 ==========================================  =====================  ==========
 
-The clone of run 68 lay beside the locked copy of the specification's
+The clone of run 73 lay beside the locked copy of the specification's
 limits, so sign-off's ``lock`` check ran at both levels and passed.
 
 The top's own sign-off reads the trackers through their Liberty abstracts,
@@ -554,15 +558,16 @@ The following were not checked by sign-off or by the project's own scripts:
 
 * capture with ``test_mode`` high, and hold between the two clock domains
   during capture,
-* chip LVS of the power-aware netlists; the views of release 1.5 were only
+* chip LVS of the power-aware netlists; the views of release 1.6 were only
   read back once in fresh OpenROAD sessions beside the kit (LEF, Liberty,
-  netlists, SPEF and SDC with no error or warning) and the GDS in KLayout
-  (no missing cell),
+  netlists, SPEF and SDC with no error or warning, ``make readback``); the
+  GDS were read in KLayout by the stricter antenna deck only (release
+  1.5's were also checked for missing cells),
 * timing on revision 0.1.4 of the kit's standard-cell Liberty
   (``libs.ref``). The flow and sign-off use revision 0.1.3 from the flow's
   platform folder. On revision 0.1.4 the tracker's views read setup
-  -0.061 ns at the slow corner and hold +0.044 ns at the fast corner, and
-  the top's +0.052 ns setup and +0.067 ns hold (``runs/release_1_5.rst``).
+  -0.021 ns at the slow corner and hold +0.059 ns at the fast corner, and
+  the top's +0.093 ns setup and +0.067 ns hold (``runs/release_1_6.rst``).
   A chip timed on revision 0.1.4 must allow for this,
 * the IR drop at the slow and fast corners, with the chip's own grid, or with
   straps fed only at their ends,
@@ -574,5 +579,5 @@ The following were not checked by sign-off or by the project's own scripts:
   whose gate lies inside a hardened block; the block's own check
   ``make antenna-gds`` reads both of its GDS with a stricter copy of the
   kit's deck, which credits a diode or driver only on the layers that join
-  it to the gate (run 71: no gate over 220 at either level, one
+  it to the gate (run 73: no gate over 220 at either level, one
   top gate at a summed ratio of 200.05).

@@ -149,7 +149,7 @@ The own checks took 3,260 s, the top's sign-off 1,084 s. CI (``.ci/run``,
 empty HOME) passed 12 of 12 in 1,068 s on a fresh clone of commit
 73a4b53, beside the run.
 
-Figures beside run 68 are in the README, section 1.1. Flat timing:
+Flat timing:
 +0.179 ns setup (func, slow), +5.988 ns (shift, slow), +0.075 ns hold
 (fast), skew 0.476/0.294/0.196 ns, insertion 3.173 to 3.649 ns at the slow
 corner. Added IR drop 0.298% (VDD) and 0.241% (VSS).
@@ -166,9 +166,10 @@ corner. Added IR drop 0.298% (VDD) and 0.241% (VSS).
   tracker.
 * Nothing in the flow checks the layer on which the router joins a diode;
   only the reading of the GDS does, after the flow.
-* Run 71 is not a build from an empty folder, and not a release: the
-  release bars, ``make handoff`` and the read-back of its views were not
-  run. Commit a65ea43 rewords two comments of ``flow/lovosice.tcl``, which
-  the top's stamps read, so ``make`` on it builds the top again; that
-  build, run 72, was started after run 71 and had not finished when this
-  record was written.
+* Run 71 is not a build from an empty folder, and not a release. Commit
+  a65ea43 rewords two comments of ``flow/lovosice.tcl``, which the top's
+  stamps read, so ``make`` on it builds the top again; that build, run 72,
+  ended with the session during its detailed route. Run 73, a clean build
+  of commit 8bd4b37, gave final databases with the SHA-256 of run 71's and
+  is the build of release 1.6 (``clean_signoff_twelfth``,
+  ``release_1_6``).

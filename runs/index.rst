@@ -106,6 +106,9 @@ No.   Level       Commit       Stage reached     WNS ns    TNS ns   Hold ns   Ov
 70    top         5709c67      GDS               --        --       --        0         --     --              ``antenna_diodes``
 71    tracker     9923949      sign-off, PASS    +0.179    0.000    +0.075    0         0      709,265         ``antenna_diodes``
 71    top         9923949      sign-off, PASS    +0.225    0.000    +0.089    0         0      292,485         ``antenna_diodes``
+72    top         a65ea43      detailed route    --        --       --        0         --     --              ``antenna_diodes``
+73    tracker     8bd4b37      sign-off, PASS    +0.179    0.000    +0.075    0         0      709,265         ``clean_signoff_twelfth``
+73    top         8bd4b37      sign-off, PASS    +0.225    0.000    +0.089    0         0      292,485         ``clean_signoff_twelfth``
 ====  ==========  ===========  ================  ========  =======  ========  ========  =====  ==============  ======================
 
 Run 14 (marked with an asterisk) used commit c33bac1 with the ``scan_en`` pin moved to the
@@ -177,7 +180,12 @@ with antenna diodes at the block edges (its tracker's row is after the
 ECO fix of commit 5709c67, which gave the same database); its top ended
 the ECO over the slew limit. Run 71 built the top again with commit
 9923949 on run 70's tracker and passed sign-off at both levels
-(``antenna_diodes``). The cell areas of runs 42 to 71 include the spare
+(``antenna_diodes``). Run 72 built that top again with commit a65ea43 and
+ended with the session during its detailed route. Run 73, a clean ``make
+signoff`` of commit 8bd4b37, passed sign-off at both levels and every own
+check, the stricter antenna reading included, and is the build of release
+1.6 (``clean_signoff_twelfth``); its release bars and hand-off views, read
+back, are recorded in ``release_1_6``. The cell areas of runs 42 to 71 include the spare
 cells. Runs 18 and 21
 were clean ``make signoff`` runs from an empty build folder. Runs 19 and 20 built the top on the tracker views of run 18, to judge the
 top's repair settings ahead of the next clean build. Run 16 timed the layouts of runs 12 and 13 again, flat and by sign-off's
@@ -190,8 +198,8 @@ clean ``make signoff`` and stopped at the tracker's placement picture.
 The pictures are drawn by ``scripts/layout_image.py`` (``make images-trk``
 and ``make images-top``) and ``scripts/congestion_map.py`` (``make
 images-congestion``). ``rls_tracker_place.png`` and ``lovosice_place.png``
-show the placed levels of run 68. ``rls_tracker_route.png`` shows the
-routed tracker of run 68 and ``lovosice_route.png`` the routed top of run 68,
+show the placed levels of run 73. ``rls_tracker_route.png`` shows the
+routed tracker of run 73 and ``lovosice_route.png`` the routed top of run 73,
 whose global-route congestion, estimated from the router's guides, is
 ``lovosice_congestion.png``. The tracker shows the south row of three SRAMs
 and the north row of two with the logic band between them. The top shows
